@@ -1,0 +1,23 @@
+{
+  "top": "plf_slice",
+  "files": ["rtl/plf_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "plf_tb",
+    "files": ["rtl/pruner/*.sv", "rtl/top/*.sv", "model/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/*.sv",
+  "macros": ["fakeram7_256x32", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/plf_slice/config.mk", "sdc": ["constraints/plf_slice.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

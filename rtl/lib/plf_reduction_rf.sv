@@ -1,0 +1,26 @@
+// Reduction mask register file, 64 x 64, one read and one write port
+
+module plf_reduction_rf (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [5:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write,
+  input  logic [5:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  fakeregfile_64x64 u_rf (
+    .rclk(clk),
+    .ren_in(read),
+    .raddr_in(read_addr),
+    .rdata_out(read_data),
+    .wclk(clk),
+    .wen_in(write),
+    .waddr_in(write_addr),
+    .wdata_in(write_data),
+    .wmask_in(write_mask)
+  );
+
+endmodule
