@@ -44,7 +44,9 @@ A fabric reset alone:
   every table entry, every open reduction, every counter and status bit and
   every register to its reset value;
 * clears the region maps and group banks to zero, one word per cycle (256
-  cycles in a slice, 128 in the pruner), while the ports stay closed;
+  cycles in a slice, 128 in the pruner), while the ports stay closed. An
+  AHB-Lite access to a partition waits in its data phase until the clear
+  ends;
 * starts the quiet-time hold-off described below;
 * leaves the timebase running. The first tick after the reset is never
   early, because the tick edge detector starts from the synchronized level.
@@ -263,9 +265,13 @@ in the check stage is the one written into the entry and the forwarded header.
 Allocation waits while the table is full, and the request path stalls behind
 it. When a load or atomic is allocated, the entry is allocated as doomed, and
 the request is not forwarded, if its peer is dead now, if the update word of
-that cycle fences it, or if the peer's epoch has changed since the check
-stage. The doomed entry is then retired with status 9. No request to a peer
-enters the output stage after that peer's fence decision has reached the
+that cycle fences it, if the peer's epoch has changed since the check stage,
+or if any fence decision for its peer has reached the shadow copy while it
+waited in the allocation stage. The doomed entry is then retired with status
+9. A store is dropped and counted under the same conditions. The last rule
+needs its own flag, because a request that waits behind a full table across
+16 fences and revives of its peer sees its old epoch again. No request to a
+peer enters the output stage after that peer's fence decision has reached the
 slice's shadow copy.
 
 Responses
@@ -377,6 +383,11 @@ most one lookup per bank per cycle, round-robin between ports, so four
 lookups to four different banks are served in the same cycle. The result is
 the member mask with every dead peer removed, and the number of bits in it.
 A peer fenced by the update word of the same cycle counts as dead.
+
+A lookup is answered 8 cycles after its grant, which is 10 cycles after it is
+accepted when no other port contends for its bank. The answer in cycle ``R``
+is pruned with every update word that reached the pruner's pins up to cycle
+``R - 5``, and with a fence on the pins in cycle ``R - 4``.
 
 Reductions
 ~~~~~~~~~~

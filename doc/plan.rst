@@ -1,0 +1,455 @@
+Nasturtium-PLF implementation plan
+==================================
+
+Nasturtium-PLF is the peer-loss fence unit of the fabric switch. It watches
+the 64 peers of the domain, fences a peer that stops sending heartbeats or
+loses its link, and makes sure that every load and atomic to a fenced peer
+still gets exactly one answer. It is built in ASAP7 and closed at 1.0 GHz at
+the slow corner (SS, 0.63 V, 100 C). A second revision at 1.04 GHz is made
+from the frozen base by timing ECO rounds and keeps its pins, floorplan,
+macros, power grid and clock tree.
+
+What the unit does at its pins and in its registers is given in the interface
+specification, which holds wherever this plan differs from it. This plan
+covers how the unit is built. Every size, margin and budget in it is planned
+or estimated. Measured figures are added as runs are made, each with the name
+of its run.
+
+Levels
+------
+
+The unit is hardened in three levels. Slice ``g`` serves port group ``g``.
+
+==============  ============================  ==========  ==================================================
+Level           Instances                     Cells       Macros per instance
+==============  ============================  ==========  ==================================================
+``plf``         top                           12,000      none of its own
+``plf_slice``   ``u_slice0`` to ``u_slice3``  19,000      1 ``fakeram7_256x32``, 2 ``fakeregfile_128x64``
+``plf_pruner``  ``u_pruner``                  21,000      8 ``fakeram7_128x64``, 2 ``fakeregfile_64x64``
+==============  ============================  ==========  ==================================================
+
+The cell counts are estimates made before synthesis. They add up to 52,000
+unique cells (12,000 + 19,000 + 21,000) and 109,000 placed cells (12,000 +
+4 x 19,000 + 21,000), with 22 macros (4 x 3 + 10). The top's own cells are
+the liveness monitor, the fence sequencer, the AHB-Lite slave with its
+register file, the timebase and the broadcast spine.
+
+The slice has one size parameter, ``ENTRIES``, the depth of its transaction
+table. It is planned at 128, and any value from 96 to 128 is accepted. You set
+it once, after the first synthesis, to the value that brings the slice nearest
+19,000 cells, because the table's flops and match logic are the part of the
+slice that scales with it. The payload macros stay 128 deep for every value.
+``ENTRIES`` sets the loads and atomics that a port group can have
+outstanding, and a full table drains in ``ENTRIES`` cycles plus the pipeline
+latency.
+
+=======================  ==============  ==========  =====  ==============================  ======================
+Macro                    Size (um)       Area (um²)  Count  Contents                        Wrapper
+=======================  ==============  ==========  =====  ==============================  ======================
+``fakeram7_256x32``      8.36 x 42.0     351.1       4      Region map of a slice           ``plf_region_ram``
+``fakeregfile_128x64``   8.36 x 33.6     280.9       8      Payload words 0 and 1           ``plf_payload_rf``
+``fakeram7_128x64``      16.72 x 21.6    361.2       8      Group banks                     ``plf_group_ram``
+``fakeregfile_64x64``    8.36 x 28.0     234.1       2      Expected and arrived masks      ``plf_reduction_rf``
+=======================  ==============  ==========  =====  ==============================  ======================
+
+The sizes are those of the kit's LEF abstracts. Each macro has all its signal
+pins on M4 along one vertical edge (the west edge in R0). The kit's Liberty
+views of these macros have only a typical corner, so every timing or power
+figure that rests on them is an estimate. The kit ships only an empty stub
+for ``fakeram7_128x64`` and register-file models with the wrong ports, so the
+testbench uses the project's own behavioural model of each macro. Clock gates
+(``plf_clock_gate`` around ``ICGx1_ASAP7_75t_R``) and synchronizers
+(``plf_sync``, ``plf_reset_sync``) also sit behind wrappers.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ==========================================  ===========
+Clock      Port         Functional mode                             Scan shift
+=========  ===========  ==========================================  ===========
+fabric     ``clk``      1.000 ns (0.9615 ns in the ECO revision)    10 ns
+reference  ``ref_clk``  10 ns, asynchronous to ``clk``              10 ns
+=========  ===========  ==========================================  ===========
+
+The two modes, functional and scan shift, are set by case analysis on
+``scan_en`` and ``scan_mode``. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both modes, with 5% OCV derates on cells and nets.
+
+``rst_n`` resets the fabric domain and ``ref_rst_n`` the reference domain.
+Each is asserted asynchronously and released through a two-flop synchronizer
+in the top. ASAP7 scan flops have no asynchronous reset, so apart from the
+synchronizers every flop has a synchronous reset, and each partition receives
+its own registered copy of the fabric reset. The only clock-domain crossing
+is the timebase tick, a toggle from the reference domain taken through a
+two-flop synchronizer. What a reset of one domain alone does is specified in
+the interface specification.
+
+Units and pipelines
+-------------------
+
+Top
+~~~
+
+The AHB-Lite slave decodes one word access at a time. Accesses to a
+partition go over the configuration bus (``cfg_*``) with one access
+outstanding and insert wait states until the partition answers.
+
+The timebase divides ``ref_clk`` by 100 and sends one tick per microsecond
+to the fabric domain. The liveness monitor keeps a timeout counter of ticks
+for each peer, takes up to four heartbeats per cycle, and watches the
+``link_up`` bit of each peer's home port. Heartbeat and link events are
+captured by top registers in the channel under their group and piped west to
+the monitor, with a register stage at least every slice width.
+
+The fence sequencer holds the master dead vector and the 64 epochs and takes
+one decision per cycle in round-robin order. It refuses a revive while any
+slice reports ``drain_busy`` for the peer or until the quiet time has passed
+since the peer's death.
+
+The broadcast spine carries one update word per cycle (``upd_*``). A decision
+leaves the sequencer in cycle ``d``, passes two register stages in the top
+(``d + 1``, ``d + 2``) and the input register of each partition (``d + 3``),
+and is written into every shadow copy in cycle ``d + 4``. Cycles without a
+decision carry the current state of one peer in turn, so every shadow copy
+is rewritten every 64 cycles.
+
+Slice
+~~~~~
+
+The request path has five register stages, so a header accepted on the north
+pins in cycle ``n`` is driven on the south pins in cycle ``n + 5`` when
+nothing stalls.
+
+=========  ==========================================================================
+Stage      Work
+=========  ==========================================================================
+IN         Skid buffer and input register of the 128-bit header
+RMAP       Region map read, indexed by header bits 111:104
+CHK        Permission check, remote or local, target peer, dead bit and epoch read
+           together from the shadow copy, same-cycle fence taken as written
+ALLOC      Entry allocation for remote loads and atomics, payload write, peer, epoch
+           and index written into the header
+OUT        Output register and skid buffer towards the crossbar
+=========  ==========================================================================
+
+The region map has a single port. In a cycle in which the configuration bus
+accesses it, a request in IN that needs it waits there, and ``pg<g>_req_ready``
+is held low for that cycle.
+
+Allocation must accept a request every cycle. A pipelined find-first-free
+keeps two free indices ready one cycle ahead and masks out the picks still in
+flight. ALLOC allocates the entry as doomed and does not forward the request
+when its peer is dead, when the update word of that cycle fences it, or when
+its epoch has changed since CHK.
+
+Valid, doomed, poisoned, peer and epoch of each entry are in flops. A decision
+word with ``dead`` = 1 dooms every valid entry of its peer in one cycle, by a
+6-bit compare over all entries that includes the entry being allocated and
+excludes the entry being freed. The retire engine sends one error response
+per cycle for the doomed entries and has priority on the north response port.
+
+A response from the south passes when its entry is valid and not doomed, its
+peer and epoch match the entry and the current epoch, and no update word of
+that cycle fences its peer. The entry is freed in the cycle it passes. Each
+payload word holds 57 data bits under a 7-bit extended Hamming code, and the
+tag and return route are stored in both words so that one uncorrectable word
+still leaves a good copy.
+
+Pruner
+~~~~~~
+
+Each of the four lookup ports has a credit-based queue in front of one
+central arbiter, and ``lk<g>_req_ready`` is a registered credit with no path
+from another port's valid. The arbiter grants at most one lookup per bank and
+at most one open per cycle. The crossbar is pipelined along the strip, and
+every port-to-bank and bank-to-port path has the same number of register
+stages (the near ones padded), so results return in order 8 cycles after the
+grant. The prune stage removes the dead peers of the
+pruner's shadow copy, counting a peer fenced in that cycle as dead, and adds
+the 7-bit member count.
+
+An open writes the pruned mask into the expected-mask macro, clears the
+arrived mask and sets the reduction's open flag, which is kept in flops with
+its 2-bit generation. Arrivals are taken one per cycle, and an open's clear
+goes ahead of an arrival on the write port. One close stage applies the close
+rules, tests and clears the open flag, and forwards the last write to each
+macro, so a reduction closes exactly once. Every open passes once through
+this stage. Each decision word with ``dead`` = 1 starts a sweep over the 64
+reductions, and a decision during a sweep sets a flag for one more sweep.
+
+Floorplan
+---------
+
+Cell area
+~~~~~~~~~
+
+The cores are sized from the cell estimates and a mean cell area. The first
+synthesis of ``plf_pruner`` maps 21,133 standard cells into 2,829 um², a mean
+of 0.134 um², and this mean is used for the slice and the top until their own
+synthesis. A hand mix from the kit's LEF (``asap7sc7p5t_28_R_1x_220121a``) of
+20% ``DFFHQNx1``, 20% ``INVx1``, 20% ``NAND2xp33``, 10% each of ``NOR2xp33``,
+``AOI21xp33`` and ``AOI22xp33``, and 5% each of ``OAI21xp33`` and ``XOR2xp5``
+averages only 0.111 um², because synthesis maps to stronger and wider gates.
+With that lower figure the slices would fit 50 um cores and the outline would
+stay at the first planned 580 x 95 um.
+
+Utilization counts standard cells without tap, fill and decap, plus macro
+area, over the partition core, on the final database. Scan flops
+(``SDFHx1`` is 0.365 um², 25% larger than ``DFFHQNx1``) and the growth through
+clock tree and repair add 15 to 30% to the synthesized cell area. Each core
+is therefore sized for the upper figure, and re-derived at RTL freeze from the
+scan netlist and the growth measured on the first routed run.
+
+=================================  ======================  ======================
+Figure                             Slice                   Pruner
+=================================  ======================  ======================
+Synthesized cell area              19,000 x 0.134 = 2,546  2,829 (first synthesis)
+With 15 to 30% growth              2,928 to 3,310          3,253 to 3,677
+Macros                             351.1 + 2 x 280.9       8 x 361.2 + 2 x 234.1
+                                   = 912.9                 = 3,357.4
+Utilization target                 54%                     48%
+Core needed                        7,113 to 7,820          13,772 to 14,656
+Core planned (um)                  138.2 x 56.7 = 7,838    450.5 x 32.4 = 14,597
+Utilization planned                49.0 to 53.9%           45.3 to 48.2%
+=================================  ======================  ======================
+
+Areas are in um². The slice keeps a width that lets the pruner reach under
+slice 0, and its height follows from the area (210 rows). The pruner strip is
+120 rows (32.4 um) tall, just above its 31 um minimum, so that it is as long
+as its area allows.
+
+Outline and partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four slices stand in one row under their port groups, west to east in
+group order, all in R0. The pruner strip runs under the slices from east of
+the top region to the east end of the row, and the top region is in the
+south-west corner next to the AHB-Lite pins. Each partition adds 1 to 2 um
+of margin around its core, and the top keeps 2.2 um of rows for the port
+buffers along its north and south edges.
+
+================  ================  ================  =====================
+Partition         x (um)            y (um)            Size (um)
+================  ================  ================  =====================
+``u_slice0``      1.7 to 142.1      48.1 to 108.0     140.4 x 59.9
+``u_slice1``      148.6 to 289.0    48.1 to 108.0     140.4 x 59.9
+``u_slice2``      295.5 to 435.9    48.1 to 108.0     140.4 x 59.9
+``u_slice3``      442.4 to 582.8    48.1 to 108.0     140.4 x 59.9
+``u_pruner``      129.6 to 582.3    2.2 to 37.8       452.7 x 35.6
+top region        1.7 to 123.6      2.2 to 37.8       121.9 x 35.6
+================  ================  ================  =====================
+
+Partitions are placed on a 1.728 um grid, the least common multiple of the
+site width and the vertical track pitches, so that their edge pins stay on
+the top's tracks. The width is 4 x 140.4 + 3 x 6.5 + 2 x 1.7 = 584.5 um, and
+the height is 2.2 + 35.6 + 10.3 + 59.9 + 2.2 = 110.2 um (5.3:1). The top's own
+cells need about 12,000 x 0.134 x 1.3 = 2,090 um², and part of them (event
+capture, spine stages and repeaters) lies in the channel, so the top region
+is filled to about 48% at most.
+
+The pruner's west end lies 12.5 um under slice 0. The lookup and arrival pins
+of group 0 are placed at the east end of slice 0's span, so their stub to the
+pruner stays under about 25 um.
+
+Channels
+~~~~~~~~
+
+The channels are 6.5 um between slices and 10.3 um between the slice row and
+the pruner strip, both rounded up to the grid from 6 and 10 um, and 6 um
+between the top region and the pruner. The specification's cap is 12 um. The
+horizontal channel carries the spine, the configuration bus, the event
+pipeline and the clock trunk. Its horizontal tracks are 10 / 0.036 = 277 on
+M2, 10 / 0.048 = 208 on M4 and 10 / 0.064 = 156 on M6, about 640 in all (M8 is
+the top's supply).
+
+==============================================  =======
+East-west nets at the west end of the channel   Nets
+==============================================  =======
+Update word                                     13
+Configuration bus out                           46
+Configuration return (one merged bus)           33
+Link status and heartbeat events                44
+Drain status of four slices                     28
+Interrupts, hold-off, reset copies              11
+Scan chains                                     16
+Total                                           191
+==============================================  =======
+
+With a separate return bus from each partition instead of a merged one, the
+total is 191 + 4 x 33 = 323 nets, still half the tracks.
+
+Macros
+~~~~~~
+
+In a slice the three macros stand upright, flush with the north edge. A
+column of the three would need 42.0 + 2 x 33.6 = 109.2 um. The region map
+stands at about a third of the width with its pins west, towards the request
+stages. The two payload macros stand back to back at about three fifths,
+word 1 mirrored (MY) with its pins east. Every pin edge faces at least 5 um
+of standard cells and never another macro, because it needs room for hold
+buffers. Under the 42.0 um region map a band of at least 8 um (about 30 rows)
+carries the request path and the entry table to the south edge, so a slice
+core is never less than 50 um tall.
+
+In the pruner the ten macros take ten equal slots of about 45 um along the
+strip, in the order bank, bank, register file, bank, bank, bank, bank,
+register file, bank, bank, all in R0 with their pins west into the logic of
+their slot. The banks are flush with the north edge, leaving 10.8 um of rows
+under them, and the register files are flush with the south edge, leaving
+4.4 um above them.
+
+Pins
+~~~~
+
+=======  ================================================================  =====  =======
+Edge     Ports                                                             Pins   Layers
+=======  ================================================================  =====  =======
+north    ``pg<g>_req_*``, ``pg<g>_rsp_*``, ``link_up[4g+3:4g]``,           956    M5
+         ``hb<g>_*``, 239 for each group above slice ``g``
+south    ``xb<g>_*``, ``lk<g>_*``, ``red<g>_arr_*``, 337 for each group    1,359  M5
+         under slice ``g``, and ``red_cls_*`` and ``clk`` at the middle
+west     AHB-Lite (113), ``mgmt_irq``, ``ref_clk``, ``ref_rst_n``,         137    M4
+         ``rst_n``, scan (20)
+=======  ================================================================  =====  =======
+
+A north or south pin that joins one partition pin is placed straight over or
+under it. With a free track on either side, pins stand on every other M5
+track (0.096 um), so a group's 239 north pins need 23 um of its 140 um span
+and its 337 south pins 32 um. The west pins stand along the top region's
+35.6 um edge on M4.
+
+Layers
+~~~~~~
+
+Partitions route and carry their supply on M1 to M6. The top routes on M1 to
+M7 and puts its supply on M7 to M9. ASAP7 M7 is vertical, so the top can cross
+a partition only from north to south, and every east-west top net runs in the
+channel or in the top region. The crossbar ports of each slice cross the
+channel and the pruner on M7 to their south pins (228 nets per slice).
+
+Clock
+~~~~~
+
+``clk`` enters at the middle of the south edge (x = 292 um, under the gap
+between slices 1 and 2) and climbs over the pruner on M7 to the channel. The
+trunk runs from there both ways along the channel on M6, about 220 um each
+way, with double width and double spacing. The partitions' clock pins face
+the channel (slices at the middle of their south edge, the pruner on its
+north edge near x = 292 um), and the top region takes its clock at its north
+edge. SRAM clock pins join the register tree, not a tree of their own.
+``ref_clk`` enters on the west edge and stays in the top region.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition ends its grid on M6 straps, which are its supply pins. The top
+has rails on M1 and M2 and straps on M7 (vertical), M8 and M9, and its M7
+straps reach the partitions' M6 straps through vias. The top is fed at source
+points along its M9 straps under each bump pad.
+
+The drops of the levels add, so the 3% budget is split as 0.5% within each
+partition (3.2 mV at 0.63 V) and 2.5% for the top (15.8 mV). At an estimated
+3 mW per SRAM the 22 macros draw 66 mW (105 mA), about 1.0 W/mm² over the
+581 x 109 um core. A slice's three macros draw 9 mW and the pruner's ten draw
+30 mW. Logic power comes from the workload run of the testbench. Single source
+points on M9 would put the top over its share at this density.
+
+Budgets
+-------
+
+Request path and spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request path is 5 cycles from north pins to south pins, the region map
+read included. IN sits near the north edge and OUT near the south edge, so the
+only long wires on the path are the 2.2 um from the north pins and the 48 um
+crossing of the channel and pruner on M7.
+
+A fence decision reaches every partition's shadow copy 4 cycles after the
+sequencer's decision, in the same cycle everywhere. The first top stage sits
+at the east end of the top region and the second in the channel at x = 292 um,
+so the longest segment, from the second stage to slice 0 or slice 3, is about
+220 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays are a share of the period, counted from the mean clock arrival at
+the port registers. Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with
+5 fF.
+
+==========================================  =====  ===========  ============
+Interface                                   Share  At 1.0 GHz   At 1.04 GHz
+==========================================  =====  ===========  ============
+North request and response                  35%    350 ps       336.5 ps
+South crossbar, lookup, arrival and close   40%    400 ps       384.6 ps
+Link status and heartbeat                   45%    450 ps       432.7 ps
+AHB-Lite and interrupt                      55%    550 ps       528.8 ps
+Scan ports in shift mode (10 ns)            40%    4,000 ps     4,000 ps
+Any other port                              35%    350 ps       336.5 ps
+==========================================  =====  ===========  ============
+
+The partitions' port budgets are derived from this table and the top
+floorplan and kept in each partition's own configuration. A partition's input
+budget is the top's share plus the delay of the top's register and wire in
+front of its pin, and its output budget is found in the same way.
+
+Placed timing and ECO margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must be within 5% of the period (50 ps at 1.0 GHz) before
+routing starts. Longer paths are fixed in the RTL.
+
+The ECO revision needs 1.000 - 0.9615 = 38.5 ps on every path. A Vt swap
+gains about 15% of a cell delay, 3.5 to 4.8 ps for slow-corner cell delays of
+an estimated 23 to 32 ps, so a path at zero slack needs 8 to 11 swaps. The ECO
+may change 4% of the instances of a level. The table uses the cell estimates,
+and the counts grow with the final instance count.
+
+==========  ==========  ====================  ==========================
+Level       Cells       4% of the cells       Zero-slack paths covered
+==========  ==========  ====================  ==========================
+slice       19,000      760                   69 to 95
+pruner      21,000      840                   76 to 105
+top         12,000      480                   44 to 60
+==========  ==========  ====================  ==========================
+
+A base repaired to zero slack can leave hundreds of such paths. The base flow
+therefore repairs setup with a 40 ps margin (a flow setting, not in the SDC),
+which covers the 38.5 ps with 1.5 ps to spare. It keeps SLVT at or below 24%
+at each level, so that the ECO, changing at most 4% of instances, cannot pass
+the specification's 28%. Before freeze the routed base is timed at 0.9615 ns
+to count, per level, the endpoints that the ECO must fix.
+
+Test and ECO
+------------
+
+Full scan uses ``SDFH`` flops, swapped in by a database script after
+synthesis, with chains stitched by placement. Each partition declares eight
+scan inputs and eight scan outputs in its RTL. Each of the eight chains on
+``clk`` enters at the west edge, passes the top region, slices 0 to 3 and the
+pruner, and returns to the west edge, with a lockup latch at each partition
+boundary. The reference domain has its own chain on ``ref_clk``. If 22% of
+the 109,000 cells are flops, as in the pruner's first synthesis, a chain
+holds about 3,000 flops and a full load takes about 30 us at 100 MHz. Clock
+gates are ``ICGx1`` cells with their test enable on ``scan_mode``. A shift
+simulation flushes every chain.
+
+The ECO revision is a variant of each level's configuration
+(``-D variant=eco``) with its own 1.04 GHz targets and a ``[frozen]`` table
+that holds RTL, netlist function, floorplan, pins, macros, power grid and clock
+tree. Each round is a script on the routed base database that resizes, swaps
+Vt, buffers or moves data-path cells, at most 4% of standard-cell instances
+per level. It is proved equivalent to the frozen netlist and signed off again
+in every mode at both corners, hold included. Each round records the
+instances changed and the SLVT share. The base revision is tagged as the
+rollback point before the first round.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet. At freeze ``ENTRIES`` is fixed, the
+cores and the outline are re-derived from the scan netlist and the growth
+measured on the first routed run, the outline joins the targets, and coverage
+joins the checks run on every landing.
