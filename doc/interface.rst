@@ -28,15 +28,23 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Internal logic sees a synchronous reset that
 ends two clock edges after the reset pin rises. Every port that takes a
 transfer holds its ``ready`` (``ahb_hreadyout`` for AHB-Lite) low while its
-domain is in reset, so no transfer is accepted then.
+domain is in reset, so no transfer is accepted then. ``ahb_hreadyout`` falls
+in the cycle in which ``rst_n`` falls. The partitions receive a registered
+copy of the reset, so ``pg<g>_req_ready``, ``pg<g>_rsp_valid``,
+``xb<g>_req_valid``, ``xb<g>_rsp_ready``, ``lk<g>_req_ready`` and
+``red<g>_arr_ready`` are low from the second rising edge of ``clk`` after
+``rst_n`` falls. Hold ``rst_n`` low for at least four cycles of ``clk``.
 
 Note that ``ahb_hreadyout`` is low during a fabric reset. The AHB-Lite
 convention keeps it high in reset, so the management fabric must not select
 the unit while ``rst_n`` is asserted.
 
 The reference domain contains only the timebase. It divides ``ref_clk`` by 100
-and sends one tick per microsecond to the fabric domain as a toggle through a
-two-flop synchronizer. All timeouts and quiet times count ticks.
+and sends one tick per microsecond to the fabric domain as a square wave
+through a two-flop synchronizer. The fabric domain counts each rising edge as
+a tick, so a reference reset never makes an extra tick, and the first tick
+comes one microsecond after the reference reset ends. All timeouts and quiet
+times count ticks.
 
 A fabric reset alone:
 
@@ -343,13 +351,18 @@ Monitoring of ``p`` is enabled by ``MONITOR[p]``.
   peer are ignored.
 * The counter of a live, monitored peer advances by one at each tick and
   saturates. When it reaches ``TIMEOUT`` the peer becomes pending death. A
-  heartbeat in the same cycle as that tick wins, and the peer stays alive.
+  heartbeat that reaches the monitor before that tick wins, and the peer stays
+  alive. When the heartbeat arrives on the pins within three cycles of that
+  tick, either outcome is allowed.
 * A live, monitored peer whose home port (``HOME[p]``, a port number from 0 to
   15) has ``link_up`` low becomes pending death. This is a level, not an edge.
 * A write of ``COMMAND`` with fence = 1 makes ``p`` pending death whether it is
   monitored or not. A fence of a dead peer has no effect.
 * A write of ``COMMAND`` with revive = 1 requests a revive of ``p``. One revive
-  request is held at a time, and a newer one replaces it.
+  request is held at a time, and a newer one replaces it. A revive is decided
+  no sooner than 15 cycles after the write, so that the refusal tests see the
+  slices' drain reports for the latest death. With ``QUIET`` at its reset value
+  a revive never passes.
 
 The sequencer takes one decision per cycle, in round-robin order over the 64
 pending deaths and the revive request.
@@ -426,7 +439,9 @@ Configuration
 
 The registers are 32 bits wide and reached over AHB-Lite. Only word accesses
 (``ahb_hsize`` = 2) to mapped addresses are legal. Any other access gets the
-two-cycle ERROR response and has no effect. Accesses to a partition wait in
+two-cycle ERROR response and has no effect. Every access takes one wait state
+at the top, because the address phase is registered at the pins. Accesses to
+a partition wait in
 the data phase (``ahb_hreadyout`` low) until the partition answers. A write
 to a region map takes one request slot of its slice: the slice holds
 ``pg<g>_req_ready`` low for one cycle, and a request already accepted waits in
