@@ -24,12 +24,11 @@ type
   Slot: scalarset(FABRIC_SLOTS);
   SpineIndex: 0..SPINE_DEPTH-1;
   Op: enum { LOAD, STORE, ATOMIC };
-  Kind: enum { REQUEST, RESPONSE };
+  Kind: enum { READ_REQUEST, STORE_REQUEST, RESPONSE };
 
   -- Fields after index are not in the header and are only read by checks
   FabricMessage: record
     kind: Kind;
-    op: Op;
     peer: Peer;
     epoch: Epoch;
     index: Entry;
@@ -134,7 +133,7 @@ procedure release(r: Requester);
 begin
   waiting[r] := false;
   for s: Slot do
-    if slot_used(s) & fabric[s].requester = r then
+    if slot_used(s) & fabric[s].kind != STORE_REQUEST & fabric[s].requester = r then
       fabric[s].orphan := true;
     end;
   end;
@@ -187,14 +186,15 @@ ruleset r: Requester; op: Op; p: Peer; refused: boolean do
 
     -- Stamp and forward
     undefine message;
-    message.kind := REQUEST;
-    message.op := op;
     message.peer := p;
     message.epoch := shadow_epoch[p];
-    message.requester := r;
-    message.orphan := false;
     message.before_reset := false;
-    if op != STORE then
+    if op = STORE then
+      message.kind := STORE_REQUEST;
+    else
+      message.kind := READ_REQUEST;
+      message.requester := r;
+      message.orphan := false;
       for e: Entry do
         if !isundefined(message.index) then
         elsif !table[e].valid & !table[e].poisoned then
@@ -215,15 +215,14 @@ end;
 -- Remote peers and fabric
 ruleset s: Slot do
   rule "peer answers"
-    slot_used(s) & fabric[s].kind = REQUEST & fabric[s].op != STORE
+    slot_used(s) & fabric[s].kind = READ_REQUEST
   ==>
   begin
     fabric[s].kind := RESPONSE;
-    fabric[s].op := LOAD;
   end;
 
   rule "peer takes store"
-    slot_used(s) & fabric[s].kind = REQUEST & fabric[s].op = STORE
+    slot_used(s) & fabric[s].kind = STORE_REQUEST
   ==>
   begin
     undefine fabric[s];
@@ -395,8 +394,10 @@ begin
   end;
   for s: Slot do
     if slot_used(s) then
-      fabric[s].orphan := true;
       fabric[s].before_reset := true;
+      if fabric[s].kind != STORE_REQUEST then
+        fabric[s].orphan := true;
+      end;
     end;
   end;
   holdoff := MUTATION != 1;
@@ -430,9 +431,9 @@ invariant "waiting requester holds exactly one entry"
       end end)
   end;
 
-invariant "no request to a dead peer in the shadow copy is stamped live"
+invariant "outstanding request in the fabric holds its entry"
   forall s: Slot do
-    (slot_used(s) & fabric[s].kind = REQUEST & !fabric[s].orphan & fabric[s].op != STORE) ->
+    (slot_used(s) & fabric[s].kind = READ_REQUEST & !fabric[s].orphan) ->
       table[fabric[s].index].valid
   end;
 
