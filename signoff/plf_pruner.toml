@@ -5,6 +5,35 @@ name = "plf_pruner-$variant"
 [vars]
 variant = "base"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/plf_pruner.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plf_pruner.sdc"]
+
+# Partition port budgets, derived from the top floorplan in the SDC
+
+[[timing.port]]
+name = ["lk*", "red*"]
+modes = ["func"]
+input_pct = [0, 43]
+output_pct = [0, 43]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]

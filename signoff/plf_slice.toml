@@ -5,6 +5,41 @@ name = "plf_slice-$variant"
 [vars]
 variant = "base"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/plf_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plf_slice.sdc"]
+
+# Partition port budgets, derived from the top floorplan in the SDC
+
+[[timing.port]]
+name = ["pg*"]
+modes = ["func"]
+input_pct = [0, 38]
+output_pct = [0, 38]
+
+[[timing.port]]
+name = ["xb*"]
+modes = ["func"]
+input_pct = [0, 44.5]
+output_pct = [0, 44.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]

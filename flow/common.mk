@@ -1,0 +1,56 @@
+# Flow settings common to every level
+
+# Platform
+export PLATFORM = asap7
+export PLF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PLF_COMMON = $(PLF_ROOT)/flow/common
+
+# Threshold voltages. The first one named gives the flip-flops and the clock
+# buffers. SLVT is left to timing repair, and its share is checked per level.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Macros, with their typical-only views used at both corners
+export PLF_MACRO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+export PLF_MACRO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+export ADDITIONAL_LEFS = $(foreach macro,$(PLF_MACROS),$(PLF_MACRO_LEF_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PLF_MACROS),$(PLF_MACRO_LIB_DIR)/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(PLF_COMMON)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Scan and clock wires
+export POST_FLOORPLAN_TCL = $(PLF_COMMON)/scan_swap.tcl
+export PLF_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export LAYER_PARASITICS_FILE = $(PLF_COMMON)/layer_rc.tcl
+
+# Floorplan
+export TAPCELL_TCL = $(PLF_COMMON)/tapcell.tcl
+export PDN_TCL = $(PLF_COMMON)/partition_pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+
+# Timing repair. The setup margin leaves the headroom that the 1.04 GHz ECO
+# needs. The hold margin covers the few picoseconds by which hold inside a
+# partition reads worse when the levels are timed flat.
+export PLF_SETUP_MARGIN = 40
+export SETUP_SLACK_MARGIN = $(PLF_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = 10
+export POST_RESIZE_TCL = $(PLF_COMMON)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PLF_COMMON)/connect_supplies.tcl
+export TNS_END_PERCENT = 100
+
+# Run control
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# Supply connections of the cells added by repair
+
+global_connect

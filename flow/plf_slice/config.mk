@@ -1,0 +1,30 @@
+# plf_slice flow configuration
+
+PLF_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export DESIGN_NAME = plf_slice
+export DESIGN_NICKNAME = plf_slice
+export PLF_MACROS = fakeram7_256x32 fakeregfile_128x64
+include $(PLF_LEVEL_DIR)/../common.mk
+
+# Sources and constraints
+export VERILOG_FILES = $(PLF_ROOT)/rtl/plf_pkg.sv \
+  $(PLF_ROOT)/rtl/lib/plf_clock_gate.sv \
+  $(PLF_ROOT)/rtl/lib/plf_region_ram.sv \
+  $(PLF_ROOT)/rtl/lib/plf_payload_rf.sv \
+  $(sort $(wildcard $(PLF_ROOT)/rtl/slice/*.sv))
+export SDC_FILE = $(PLF_ROOT)/constraints/plf_slice.sdc
+
+# Floorplan. The core holds the scan netlist's 4,190 um2 of cells, with 20% of
+# growth through repair and the clock tree, and the macros' 913 um2 at 54%:
+# 11,000 um2. It keeps the slices' pitch along the top's row (138.24 um wide)
+# and takes 298 rows. The north edge of the core lies on the M4 pitch, so that
+# the macros stand flush with it with their pins on track.
+export DIE_AREA = 0 0 140.4 83.70
+export CORE_AREA = 1.08 1.62 139.32 82.08
+export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PLF_LEVEL_DIR)/macros.tcl
+
+# Placement, with the scan chains stitched by location. The partition has one
+# clock, so its chains need no lockup latches.
+export POST_GLOBAL_PLACE_TCL = $(PLF_COMMON)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
