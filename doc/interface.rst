@@ -333,7 +333,8 @@ both words uncorrectable                    No response. The entry is held as po
 ==========================================  ======================================================
 
 A poisoned entry stays allocated until software frees it through ``POISON``
-or a fabric reset. For a passed response with status 11 the data field is the
+or a fabric reset. It never matches a response and does not hold off a
+revive of its peer, because its requester has already lost its answer. For a passed response with status 11 the data field is the
 remote data. For a retire error it is the address, with the bits held in the
 bad word read as zero.
 
@@ -469,27 +470,27 @@ Reads return either half of the bank word.
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ==============  ======  ========  ==================================================
-Offset   Name            Access  Reset     Description
-=======  ==============  ======  ========  ==================================================
-0x00     ID              RO      0x504C4601 Identification
-0x04     PARAMS          RO      \-        [7:0] entries per slice, [15:8] peers (64), [23:16] slices (4)
-0x08     TIMEOUT         RW      1000      [15:0] heartbeat timeout in ticks
-0x0C     QUIET           RW      65535     [15:0] quiet time in ticks
-0x10     MONITOR_LO      RW      0         Monitoring enable, peers 31 to 0
-0x14     MONITOR_HI      RW      0         Monitoring enable, peers 63 to 32
-0x18     DEAD_LO         RO      0         Dead vector, peers 31 to 0
-0x1C     DEAD_HI         RO      0         Dead vector, peers 63 to 32
-0x20     EPOCH0 to 7     RO      0         Word k: epochs of peers 8k to 8k+7, 4 bits each, peer 8k in bits 3:0
-0x40     HOME0 to 7      RW      0         Word k: home ports of peers 8k to 8k+7, 4 bits each
-0x60     COMMAND         WO      \-        [5:0] peer, [8] fence, [9] revive (a write with both set does nothing)
-0x64     CMD_STATUS      RO      0         [0] revive pending, [13:8] peer of the last refused revive
-0x68     IRQ_STATUS      mixed   0         [0] death decided (W1C), [1] revive refused (W1C),
-                                           [5:2] slice 3 to 0 interrupt (RO), [6] pruner interrupt (RO)
-0x6C     IRQ_ENABLE      RW      0         [6:0] enables of the IRQ_STATUS bits
-0x70     HOLDOFF         RO      1         [0] slices held off
-0x74     TICKS           RO      0         [15:0] ticks since the fabric reset, wrapping
-=======  ==============  ======  ========  ==================================================
+=======  ==============  ======  ==========  ========================================================================
+Offset   Name            Access  Reset       Description
+=======  ==============  ======  ==========  ========================================================================
+0x00     ID              RO      0x504C4601  Identification
+0x04     PARAMS          RO      \-          [7:0] entries per slice, [15:8] peers (64), [23:16] slices (4)
+0x08     TIMEOUT         RW      1000        [15:0] heartbeat timeout in ticks
+0x0C     QUIET           RW      65535       [15:0] quiet time in ticks
+0x10     MONITOR_LO      RW      0           Monitoring enable, peers 31 to 0
+0x14     MONITOR_HI      RW      0           Monitoring enable, peers 63 to 32
+0x18     DEAD_LO         RO      0           Dead vector, peers 31 to 0
+0x1C     DEAD_HI         RO      0           Dead vector, peers 63 to 32
+0x20     EPOCH0 to 7     RO      0           Word k: epochs of peers 8k to 8k+7, 4 bits each, peer 8k in bits 3:0
+0x40     HOME0 to 7      RW      0           Word k: home ports of peers 8k to 8k+7, 4 bits each
+0x60     COMMAND         WO      \-          [5:0] peer, [8] fence, [9] revive (a write with both set does nothing)
+0x64     CMD_STATUS      RO      0           [0] revive pending, [13:8] peer of the last refused revive
+0x68     IRQ_STATUS      mixed   0           [0] death decided (W1C), [1] revive refused (W1C),
+                                             [5:2] slice 3 to 0 interrupt (RO), [6] pruner interrupt (RO)
+0x6C     IRQ_ENABLE      RW      0           [6:0] enables of the IRQ_STATUS bits
+0x70     HOLDOFF         RO      1           [0] slices held off
+0x74     TICKS           RO      0           [15:0] ticks since the fabric reset, wrapping
+=======  ==============  ======  ==========  ========================================================================
 
 ``mgmt_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
@@ -539,28 +540,40 @@ The pruner interrupt is ``STATUS[1]``.
 Where requests meet
 -------------------
 
-=============================================================  ====================================================
-Case                                                           Outcome
-=============================================================  ====================================================
-Heartbeat and timeout tick of one peer in one cycle            The heartbeat wins and the peer stays alive
-Two heartbeats for one peer in one cycle                       Same as one
-Fence command for a peer that is already dead                  No effect, no epoch change
-Revive request while a death of the peer is pending            Refused
-Two revive writes before a decision                            The later one replaces the earlier
-Response and fence of its peer in the same cycle               The response is stale and the entry is retired
-Two responses for one entry                                    The first that passes frees it, the other is stale
-Region map write and requests                                  Requests accepted after the write's data phase use
-                                                               the new word, earlier ones the old word
-Group bank write and lookups                                   Lookups accepted after the write's data phase use
-                                                               the new mask
-Two lookups to one bank in one cycle                           Served one per cycle, round-robin between ports,
-                                                               each port in its own order
-Two opens in one cycle                                         Granted one per cycle, the other waits
-Open and arrival for one reduction in one cycle                The open goes first, the arrival follows if its
-                                                               generation matches
-Arrival and sweep close one reduction in one cycle             Exactly one close
-Responses to different requests on one north port             Order is free, retire errors have priority
-=============================================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Heartbeat and the tick that would time its peer out
+     - The heartbeat wins if it reaches the monitor first. Within three cycles of each other on the pins, either outcome
+   * - Two heartbeats for one peer in one cycle
+     - Same as one
+   * - Fence command for a peer that is already dead
+     - No effect, no epoch change
+   * - Revive request while a death of the peer is pending
+     - Refused
+   * - Two revive writes before a decision
+     - The later one replaces the earlier
+   * - Response and fence of its peer in the same cycle
+     - The response is stale and the entry is retired
+   * - Two responses for one entry
+     - The first that passes frees it, the other is stale
+   * - Region map write and requests
+     - Requests accepted after the write's data phase use the new word. An earlier request uses the old word, unless it is stalled in the input stage while the write takes the region map
+   * - Group bank write and lookups
+     - Lookups accepted after the write's data phase use the new mask
+   * - Two lookups to one bank in one cycle
+     - Served one per cycle, round-robin between ports, each port in its own order
+   * - Two opens in one cycle
+     - Granted one per cycle, the other waits
+   * - Open and arrival for one reduction in one cycle
+     - The open goes first, the arrival follows if its generation matches
+   * - Arrival and sweep close one reduction in one cycle
+     - Exactly one close
+   * - Responses to different requests on one north port
+     - Order is free, retire errors have priority
 
 Partition interfaces
 --------------------
@@ -604,7 +617,7 @@ Signal                     Dir   Width   Description
 =========================  ====  ======  ==================================================
 ``holdoff``                in    1       Quiet-time hold-off after a fabric reset
 ``drain_peer``             out   6       Peer of the update word received two cycles earlier
-``drain_busy``             out   1       Some valid entry belongs to ``drain_peer``
+``drain_busy``             out   1       Some live or doomed entry belongs to ``drain_peer``
 =========================  ====  ======  ==================================================
 
 The slice's configuration word addresses are 0x000 to 0x0FF for the region

@@ -9,6 +9,9 @@ package plf_pkg;
   localparam int GROUPS = 4;
   localparam int SCAN_CHAINS = 8;
 
+  // Table entries per slice, set after the first synthesis
+  localparam int ENTRIES = 96;
+
   // Header widths
   localparam int REQ_W = 128;
   localparam int RSP_W = 96;

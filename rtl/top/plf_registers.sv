@@ -48,7 +48,7 @@ module plf_registers
   localparam logic [4:0] REG_TICKS = 5'd29;
 
   // Entries per slice, as set in the slice
-  localparam logic [7:0] SLICE_ENTRIES = 8'd128;
+  localparam logic [7:0] SLICE_ENTRIES = 8'(ENTRIES);
   localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'(GROUPS), 8'(PEERS), SLICE_ENTRIES};
 
   localparam int IRQ_W = 7;
