@@ -16,8 +16,56 @@ SRAM views are estimates.
      - Stage reached
      - WNS (ps)
      - TNS (ps)
-     - Worst hold (ps)
+     - Worst hold, slow / fast (ps)
      - GR overflow
      - DRC
      - Cell area (um2)
      - Utilization
+
+   * - `plf_slice-place-1 <plf_slice-place-1.rst>`_
+     - fd33a7a
+     - detailed placement
+     - +53.1
+     - 0
+     - +13.1 / -12.2
+     - not routed
+     - not routed
+     - 3,814
+     - 42.5%
+
+   * - `plf_slice-place-2 <plf_slice-place-2.rst>`_
+     - 0096584
+     - detailed placement
+     - +82.9
+     - 0
+     - +13.2 / -11.9
+     - not routed
+     - not routed
+     - 3,364
+     - 38.5%
+
+   * - `plf_pruner-place-1 <plf_pruner-place-1.rst>`_
+     - 0096584
+     - detailed placement
+     - +48.8
+     - 0
+     - +11.4 / -12.7
+     - not routed
+     - not routed
+     - 3,263
+     - 45.4%
+
+   * - `plf-place-1 <plf-place-1.rst>`_
+     - 0096584
+     - detailed placement
+     - +45.4
+     - 0
+     - +12.1 / +0.1
+     - 1,516 (trial)
+     - not routed
+     - 3,104
+     - see record
+
+Hold is shown before the clock tree, with ideal clocks, so the fast-corner
+misses are not yet repaired. The commit is the one whose RTL and flow the run
+used.

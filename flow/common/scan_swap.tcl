@@ -18,10 +18,23 @@ if {$scan_enable eq "NULL"} {
 # have only QN, so the function is kept. Flip-flops with an asynchronous reset
 # (reset synchronizers) have no scan twin and stay out of the chains. SI is
 # looped back to the flop's own QN until the chains are stitched after placement.
+# The two stages of each clock-domain synchronizer also stay out, because a
+# chain through the first stage would load it with more than the second stage.
+set synchronizer_patterns {*u_sync.meta* *u_sync.q*}
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set synchronizer 0
+  foreach pattern $synchronizer_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set synchronizer 1
+    }
+  }
+  if {$synchronizer} {
+    lappend kept "[$inst getName] ([$master getName])"
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive vt]} {
     if {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
       lappend kept "[$inst getName] ([$master getName])"

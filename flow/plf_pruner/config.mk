@@ -18,6 +18,9 @@ export SDC_FILE = $(PLF_ROOT)/constraints/plf_pruner.sdc
 # growth through repair and the clock tree, and the macros' 3,357 um2 at 48%:
 # 14,600 um2. 120 rows (32.4 um) hold the 28 um masks and put both core edges
 # on the M4 pitch, so the strip is 450.5 um long.
+# Utilization target on the final database, the specification's
+export PLF_UTILIZATION = 48
+
 export DIE_AREA = 0 0 452.70 35.64
 export CORE_AREA = 1.08 2.16 451.62 34.56
 export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/pins.tcl

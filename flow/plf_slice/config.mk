@@ -19,6 +19,9 @@ export SDC_FILE = $(PLF_ROOT)/constraints/plf_slice.sdc
 # 11,000 um2. It keeps the slices' pitch along the top's row (138.24 um wide)
 # and takes 298 rows. The north edge of the core lies on the M4 pitch, so that
 # the macros stand flush with it with their pins on track.
+# Utilization target on the final database, the specification's
+export PLF_UTILIZATION = 54
+
 export DIE_AREA = 0 0 140.4 83.70
 export CORE_AREA = 1.08 1.62 139.32 82.08
 export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/pins.tcl
