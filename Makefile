@@ -16,10 +16,89 @@ help:
 -include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: help ci ci-signoff ci-early
+.PHONY: help
 
-# Sign-off groups that need only the sources
+# Small layout picture of a level's database for the documents
+PLF_PICTURE_STAGE ?= 3_place
+picture-%:
+	$(call plf_orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PLF_PICTURE_ODB=$(CURDIR)/build/$*/results/asap7/$*/base/$(PLF_PICTURE_STAGE).odb \
+	  PLF_PICTURE_PNG=$(CURDIR)/doc/images/$*_$(PLF_PICTURE_STAGE).png PLF_PICTURE_WIDTH=1000
+
+# Continuous integration. Each step writes its own log in build/ci and
+# prints its verdict and time. The sign-off groups run beside the slice flow,
+# and a failed step stops no other in its lane, so that every step gives its
+# verdict.
+CI_LOGS := build/ci
+CI_GROUPS := lock,design,bench,mutants
+CI_SLICE_PLACED := build/plf_slice/results/asap7/plf_slice/base/3_3_place_gp.odb
+CI_SLICE_LEGAL := build/plf_slice/results/asap7/plf_slice/base/3_place.odb
+CI_PRUNER_NETLIST := build/plf_pruner/results/asap7/plf_pruner/base/1_2_yosys.v
+CI_TOP_NETLIST := build/plf/results/asap7/plf/blackbox/plf_blackbox.v
+
+ci_step = @mkdir -p $(CI_LOGS); start=$$(date +%s); \
+  echo "ci: $(1) started"; \
+  if $(2) > $(CI_LOGS)/$(1).log 2>&1; then \
+    echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(CI_LOGS)/$(1).log)"; \
+  else \
+    status=$$?; tail -n 30 $(CI_LOGS)/$(1).log | sed "s/^/$(1): /"; \
+    echo "ci: $(1) FAILED (exit $$status) in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$(1).log"; \
+    exit 1; \
+  fi
+
+.PHONY: ci ci-sources ci-slice ci-signoff ci-early-plf_pruner ci-early-plf
+.PHONY: ci-place ci-early-plf_slice ci-check-plf_slice ci-check-tests
+
+# The lanes run as shell jobs, because the flow's make is not safe under -j
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-sources & sources=$$!; \
+	$(MAKE) --no-print-directory ci-slice; status=$$?; \
+	wait $$sources || status=1; \
+	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# The two lanes that run side by side, each one step after another
+ci_lane = status=0; \
+  for step in $(1); do $(MAKE) --no-print-directory $$step || status=1; done; \
+  exit $$status
+
+ci-sources:
+	@$(call ci_lane,ci-signoff ci-early-plf_pruner ci-early-plf)
+
+ci-slice:
+	@$(call ci_lane,ci-place ci-early-plf_slice ci-check-plf_slice ci-check-tests)
+
+# Testbench and mutants on the RTL
 ci-signoff:
-	signoff run signoff/plf.toml --only lock,design,bench --out build/signoff/ci-plf
+	$(call ci_step,signoff,signoff run signoff/plf.toml --only $(CI_GROUPS) --out build/signoff/ci-plf)
 
-ci: ci-signoff
+# Slice through global placement, with its constraint, macro and supply checks
+ci-place:
+	$(call ci_step,place-plf_slice,$(MAKE) --no-print-directory ci-place-plf_slice)
+
+# Early sign-off on every level
+ci-early-plf_slice:
+	$(call ci_step,early-plf_slice,signoff run signoff/plf_slice.toml --early $(CI_SLICE_PLACED) \
+	  --out build/signoff/ci-early-plf_slice)
+
+ci-early-plf_pruner:
+	$(call ci_step,synth-plf_pruner,$(MAKE) --no-print-directory synth-plf_pruner)
+	$(call ci_step,early-plf_pruner,signoff run signoff/plf_pruner.toml --early $(CI_PRUNER_NETLIST) \
+	  --out build/signoff/ci-early-plf_pruner)
+
+ci-early-plf:
+	$(call ci_step,synth-blackbox-plf,$(MAKE) --no-print-directory synth-blackbox-plf)
+	$(call ci_step,early-plf,signoff run signoff/plf.toml --early $(CI_TOP_NETLIST) \
+	  --out build/signoff/ci-early-plf)
+
+# Floorplan and scan targets on the slice, once detailed placement has made
+# it legal, and the check's own test. Globally placed cells still overlap the
+# macro halos, so the keep-out check needs the legal database.
+ci-check-plf_slice:
+	$(call ci_step,detail-place-plf_slice,$(call plf_orfs,plf_slice) place)
+	$(call ci_step,check-floorplan-plf_slice,$(MAKE) --no-print-directory check-floorplan-plf_slice \
+	  PLF_CHECK_STAGE=3_place)
+
+ci-check-tests:
+	$(call ci_step,check-floorplan-bad-inputs,tests/cases/check_floorplan_bad_inputs.sh plf_slice $(CI_SLICE_LEGAL))

@@ -51,6 +51,34 @@ export POST_RESIZE_TCL = $(PLF_COMMON)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PLF_COMMON)/connect_supplies.tcl
 export TNS_END_PERCENT = 100
 
+# Clock tree. The tree is built of BUFx12 alone. Leaf clusters of 10 sinks
+# within 20 um kept the tree's last wires short along the strips: the
+# automatic clusters of up to 30 sinks left leaf nets of 100 um and a spread
+# of 125 ps among the ungated registers. The SRAM clock pins leave their net
+# before the tree is built and join the register tree after it, and timing is
+# repaired once the constraints are read again with the tree built.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(PLF_COMMON)/cts_prepare.tcl
+export POST_CTS_TCL = $(PLF_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PLF_SDC = $(SDC_FILE)
+
+# Routing. Detailed routing starts only with setup within 20 ps and hold met.
+export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(PLF_COMMON)/route_gate.tcl
+export PLF_ROUTE_SETUP_ALLOWANCE = 20
+export PLF_ROUTE_HOLD_ALLOWANCE = 0
+
+# Final report. The stock drop analysis is left out, because it would run
+# without the SRAMs' estimated 3 mW each.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(PLF_COMMON)/route_report.tcl
+export PLF_MACRO_POWER = 0.003
+export PLF_SUPPLY_VOLTAGE = $(WC_VOLTAGE)
+
 # Run control
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

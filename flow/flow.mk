@@ -26,8 +26,47 @@ plf_report = for mode in func shift; do \
     PLF_REPORT_ODB=$(call plf_results,$(1))/$(2).odb || exit 1; \
   done
 
+plf_logs = $(PLF_FLOW_ROOT)/build/$(1)/logs/asap7/$(1)/base
+plf_views = $(PLF_FLOW_ROOT)/build/$(1)/views
+
+# Remove a stage's result when one of the scripts that make it is newer, so
+# that ORFS runs that stage and every later one again
+plf_refresh = for script in $(2); do \
+  if [ -e $(1) ] && [ $$script -nt $(1) ]; then \
+    echo "$$script changed: $(notdir $(1)) is made again"; rm -f $(1); \
+  fi; \
+  done
+
+# Report a stage once for each new database
+plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
+  && [ ! $(call plf_results,$(1))/$(2).odb -nt $(call plf_logs,$(1))/$(2)_report_shift.log ]; then \
+    echo "Report of $(2) is up to date"; \
+  else \
+    $(call plf_report,$(1),$(2)); \
+  fi
+
+PLF_CTS_SCRIPTS = $(wildcard $(PLF_FLOW_ROOT)/flow/common/cts_*.tcl)
+PLF_ROUTE_SCRIPTS = $(PLF_FLOW_ROOT)/flow/common/route_gate.tcl
+PLF_FINAL_SCRIPTS = $(PLF_FLOW_ROOT)/flow/common/route_report.tcl
+PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
+
+# Write the abstract views, each in a session of its own, and copy them with
+# the layout and netlist to the level's views folder
+plf_write_views = \
+  $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_lef \
+    PLF_VIEW=lef PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
+  for corner in slow fast; do \
+    $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_$$corner \
+      PLF_VIEW=$$corner CORNERS=$$corner SIGNOFF_MODE=func PLF_SDC_NO_DRIVERS=1 \
+      PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
+  done; \
+  cp $(call plf_results,$(1))/6_final.gds $(call plf_views,$(1))/$(1).gds; \
+  cp $(call plf_results,$(1))/6_final.v $(call plf_views,$(1))/$(1).v; \
+  cp $(call plf_results,$(1))/6_final.spef $(call plf_views,$(1))/$(1).spef
+
 define plf_partition_targets
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) report-place-$(1) ci-place-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
 
 synth-$(1):
 	$(call plf_orfs,$(1)) synth
@@ -50,6 +89,29 @@ ci-place-$(1): synth-$(1)
 	    RUN_LOG_NAME_STEM=3_check_$$$$mode SIGNOFF_MODE=$$$$mode \
 	    PLF_CHECK_ODB=$(call plf_results,$(1))/3_3_place_gp.odb || exit 1; \
 	done
+
+cts-$(1):
+	$$(call plf_refresh,$(call plf_results,$(1))/4_1_cts.odb,$(PLF_CTS_SCRIPTS))
+	$(call plf_orfs,$(1)) cts
+	$$(call plf_report_stale,$(1),4_cts)
+
+route-$(1): cts-$(1)
+	$$(call plf_refresh,$(call plf_results,$(1))/5_1_grt.odb,$(PLF_ROUTE_SCRIPTS))
+	$(call plf_orfs,$(1)) route
+
+final-$(1): route-$(1)
+	$$(call plf_refresh,$(call plf_logs,$(1))/6_report.log,$(PLF_FINAL_SCRIPTS))
+	$(call plf_orfs,$(1)) finish
+	$$(call plf_report_stale,$(1),6_final)
+
+views-$(1): final-$(1)
+	if [ -e $(call plf_views,$(1))/$(1)_fast.lib ] \
+	  && [ ! $(call plf_results,$(1))/6_final.odb -nt $(call plf_views,$(1))/$(1)_fast.lib ] \
+	  && [ ! $(PLF_VIEW_SCRIPT) -nt $(call plf_views,$(1))/$(1)_fast.lib ]; then \
+	  echo "Views of $(1) are up to date"; \
+	else \
+	  $$(call plf_write_views,$(1)); \
+	fi
 endef
 
 $(foreach partition,$(PLF_PARTITIONS),$(eval $(call plf_partition_targets,$(partition))))

@@ -32,3 +32,32 @@ check-floorplan-%:
 	$(call plf_orfs,$*) run RUN_SCRIPT=$(PLF_TOP_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=$(PLF_CHECK_STAGE)_check_floorplan \
 	  PLF_CHECK_LEVEL=$* PLF_CHECK_ODB=$(call plf_results,$*)/$(PLF_CHECK_STAGE).odb
+
+# Top synthesis for CI. A clean checkout has no partition views, so the
+# partitions are read from their RTL as black boxes instead of from their
+# Liberty views, and the SRAMs inside them are known by their own Liberty
+# views as in the partition flows. The run has its own flow variant and stops
+# at the netlist, so the top's own flow and its results are left alone.
+PLF_TOP_BLACKBOX_FILES = $(PLF_TOP_ROOT)/rtl/plf_pkg.sv \
+  $(sort $(wildcard $(PLF_TOP_ROOT)/rtl/lib/*.sv)) \
+  $(sort $(wildcard $(PLF_TOP_ROOT)/rtl/slice/*.sv)) \
+  $(sort $(wildcard $(PLF_TOP_ROOT)/rtl/pruner/*.sv)) \
+  $(sort $(wildcard $(PLF_TOP_ROOT)/rtl/top/*.sv))
+PLF_TOP_BLACKBOX_LIBS = $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+PLF_TOP_BLACKBOX_RESULTS = $(PLF_TOP_ROOT)/build/plf/results/asap7/plf/blackbox
+
+.PHONY: synth-blackbox-plf
+
+synth-blackbox-plf:
+	$(call plf_orfs,plf) FLOW_VARIANT=blackbox \
+	  VERILOG_FILES='$(PLF_TOP_BLACKBOX_FILES)' \
+	  SYNTH_BLACKBOXES='plf_slice plf_pruner' ADDITIONAL_LIBS='$(PLF_TOP_BLACKBOX_LIBS)' \
+	  $(PLF_TOP_BLACKBOX_RESULTS)/1_2_yosys.v
+	@# Drop the parameter lists that slang writes on the black boxes, because
+	@# OpenSTA can't read them. They hold only the partitions' defaults.
+	awk '/^  plf_(slice|pruner) #\($$/ { cell = $$1; skip = 1; next } \
+	  skip && /^  \) u_/ { sub(/^  \)/, "  " cell); skip = 0 } \
+	  !skip { print }' $(PLF_TOP_BLACKBOX_RESULTS)/1_2_yosys.v > $(PLF_TOP_BLACKBOX_RESULTS)/plf_blackbox.v
+	@count=$$(grep -c '^  plf_\(slice\|pruner\) u_' $(PLF_TOP_BLACKBOX_RESULTS)/plf_blackbox.v); \
+	echo "Wrote plf_blackbox.v with $$count partition instances"; [ $$count -eq 5 ]

@@ -55,16 +55,34 @@ puts [format "Threshold voltage: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" \
   [expr {100.0 * [dict get $vt_counts L] / $cells}] [expr {100.0 * [dict get $vt_counts R] / $cells}] \
   [expr {100.0 * [dict get $vt_counts SL] / $cells}]]
 
-# Time the stage with the constraints as signoff reads them
-read_sdc $::env(SDC_FILE)
+# Time the stage with the constraints as signoff reads them. From the clock
+# tree on, the parasitics come first, because the port budgets count from the
+# clock arrival that they give. A routed stage is read with its extraction.
+set tree_built [regexp {^[456]_} $stage]
+set spef [file rootname $::env(PLF_REPORT_ODB)].spef
 source $::env(PLF_COMMON)/layer_rc.tcl
-if {[$block getInsts] ne "" && [lindex [[lindex [$block getInsts] 0] getLocation] 0] != 0} {
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} elseif {[$block getInsts] ne "" && [lindex [[lindex [$block getInsts] 0] getLocation] 0] != 0} {
   estimate_parasitics -placement
+}
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 foreach corner $::env(CORNERS) {
   puts [format "Corner %s: worst setup %.1f ps, setup TNS %.1f ps, worst hold %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
+}
+if {$tree_built} {
+  report_clock_skew -setup
+  report_clock_latency
 }
 
 # List the worst setup paths with their depth

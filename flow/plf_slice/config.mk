@@ -14,16 +14,16 @@ export VERILOG_FILES = $(PLF_ROOT)/rtl/plf_pkg.sv \
   $(sort $(wildcard $(PLF_ROOT)/rtl/slice/*.sv))
 export SDC_FILE = $(PLF_ROOT)/constraints/plf_slice.sdc
 
-# Floorplan. The core holds the scan netlist's 4,190 um2 of cells, with 20% of
-# growth through repair and the clock tree, and the macros' 913 um2 at 54%:
-# 11,000 um2. It keeps the slices' pitch along the top's row (138.24 um wide)
-# and takes 298 rows. The north edge of the core lies on the M4 pitch, so that
-# the macros stand flush with it with their pins on track.
-# Utilization target on the final database, the specification's
+# Floorplan. The core holds the placed scan netlist's 3,364 um2 of cells at
+# 96 entries, with 20% of growth through repair and the clock tree, and the
+# macros' 913 um2 at 54%: 9,170 um2. It keeps the slices' pitch along the
+# top's row (138.24 um wide) and takes 242 rows. The north edge of the core
+# lies on a multiple of both the row height and the M4 pitch (2.16 um), so
+# that the macros stand flush with it with their pins on track.
 export PLF_UTILIZATION = 54
 
-export DIE_AREA = 0 0 140.4 83.70
-export CORE_AREA = 1.08 1.62 139.32 82.08
+export DIE_AREA = 0 0 140.4 68.58
+export CORE_AREA = 1.08 1.62 139.32 66.96
 export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PLF_LEVEL_DIR)/macros.tcl
 
