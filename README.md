@@ -13,7 +13,7 @@ be made from the frozen base by timing ECO rounds.
 ![Placed top level: four slices in a row, the channel, the top logic region at the south-west corner and the pruner strip](doc/images/plf_3_place.png)
 
 The picture is the placed top level of run `plf-place-1` (the partitions
-drawn as blocks).
+drawn as blocks). It is made by `make picture-plf`.
 
 ## Status
 
@@ -29,7 +29,7 @@ sign-off, and no level has it.
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
-| Fence decision to every partition | 4 cycles | 4 cycles | bench `fence_races` |
+| Fence decision to every partition | 4 cycles | 4 register stages in the RTL, not observed at the pins by the bench | |
 | Slice cells (synthesis, 96 entries) | about 19,000 | 21,922 | `plf_slice-place-2` |
 | Pruner cells (synthesis) | about 21,000 | 21,143 | `plf_pruner-place-1` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
@@ -80,6 +80,37 @@ placed slice.
 - `runs/`: the table of runs and a record of each run that decided something
 - `tb/README.rst`: the testbench runs
 
-## Open
+## Status of the work
 
-FILL
+Closed: the interface specification, the two protocol models, the RTL of
+every unit at full size, the reference model and the twelve-run testbench
+(all pass, both rates at 4.00), the constraints of each level, and synthesis
+and placement of each level on its floorplan at 1.0 ns with positive setup
+slack. CI passes.
+
+Open, each with its reason:
+
+- Nothing is routed or signed off. Clock trees, routing, GDS, the partitions'
+  views and full `signoff run` at each level come next; the clock tree and
+  routing hooks are in `flow/common/` but have not yet run to a final
+  database.
+- The slice is 15% over its estimate at the smallest accepted table, and the
+  top's own logic 68% over its estimate (`signoff/pending`). The locked
+  planned sizes are twice the requirements' estimates, which hides the top's
+  miss from the size check (`signoff/pending`, `lock_cells`).
+- The outline of `plf-place-1` is 4.3:1, not about 6:1. The slice core has
+  since been re-derived for 96 entries (65.3 um tall), and the top has not
+  been placed again with it.
+- Lookup port 0 and arrival port 0 have only 13.5 um of the pruner strip
+  under slice 0, which crowds global routing there (run `plf-place-1`).
+- Five mutants survive the bench, inside the bars: a 16-bit liveness counter
+  at saturation, a bit of the decision arbiter's round-robin mask, the epoch
+  of one peer in the sequencer, a bit of a slice's doomed-entry count and the
+  reset of a slice's error queue. Each needs a sharper test.
+- The region-map write that meets a request held in the skid buffer under
+  back-pressure is fixed in the RTL but has no directed bench test yet.
+- The scan chains are stitched in the partitions only. The top's chains,
+  lockup latches, the shift simulation, the four-state simulation, flat
+  timing, coverage and the project's SLVT, channel and clock scripts are not
+  written yet.
+- RTL freeze is not declared.
