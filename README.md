@@ -59,7 +59,7 @@ views, so every slack is an estimate.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: the checks that CI runs (below) |
+| `make ci` | the test command, which `.ci/run` calls: the checks that CI runs (below) |
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make model` | the two Murphi protocol models and their failing variants |
 | `make place-plf_slice`, `place-plf_pruner`, `place-plf` | synthesis through placement of one level |
