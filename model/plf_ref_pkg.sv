@@ -455,6 +455,7 @@ package plf_ref_pkg;
     int unsigned ecc_double;
     bit [3:0] status;
     bit poison_seen;
+    bit single_loose;
     longint holdoff_until;
     longint region_write_lo;
     longint region_write_hi;
@@ -482,6 +483,7 @@ package plf_ref_pkg;
       clear_counts();
       status = 0;
       poison_seen = 0;
+      single_loose = 0;
       holdoff_until = FOREVER;
       region_write_lo = FOREVER;
       region_write_hi = -1;
@@ -734,6 +736,8 @@ package plf_ref_pkg;
       end else if (errors0 == 1 || errors1 == 1) begin
         ecc_single++;
         status[1] = 1;
+        if (errors0 == 1 && errors1 == 1)
+          single_loose = 1;
       end
     endfunction
 
@@ -941,6 +945,7 @@ package plf_ref_pkg;
     plf_ref_lookup queue[PORTS][$];
     plf_ref_reduction reduction[REDUCTIONS];
     longint arrivals_pending[REDUCTIONS][$];
+    longint arrivals_first[REDUCTIONS][$];
     int unsigned drops_min;
     int unsigned drops_max;
     int unsigned lookups_served;
@@ -975,6 +980,7 @@ package plf_ref_pkg;
         reduction[r].closed = at;
         reduction[r].early_close = 0;
         arrivals_pending[r].delete();
+        arrivals_first[r].delete();
       end
       drops_min = 0;
       drops_max = 0;
@@ -1088,7 +1094,10 @@ package plf_ref_pkg;
       applied_by = now + backlog + ARRIVAL_DELAY;
       if (fence.last_death + SWEEP_DELAY > now)
         applied_by += SWEEP_DELAY;
-      arrivals_pending[r].push_back(applied_by);
+      if (red.arrived[peer])
+        arrivals_pending[r].push_back(applied_by);
+      else
+        arrivals_first[r].push_back(applied_by);
       if (!red.arrived[peer]) begin
         red.arrived[peer] = 1;
         red.arrived_at[peer] = applied_by;
@@ -1135,6 +1144,11 @@ package plf_ref_pkg;
                          red.expected, red.arrived, missing));
         end
       end
+      // A first arrival is applied before a complete close, so only duplicates and aborted ones are in doubt
+      if (aborted)
+        foreach (arrivals_first[r][i])
+          arrivals_pending[r].push_back(arrivals_first[r][i]);
+      arrivals_first[r].delete();
       foreach (arrivals_pending[r][i])
         if (arrivals_pending[r][i] > now) begin
           drops_max++;
@@ -1156,6 +1170,9 @@ package plf_ref_pkg;
       for (int i = 0; i < arrivals_pending[r].size(); i++)
         if (arrivals_pending[r][i] >= lo)
           arrivals_pending[r][i] = arrivals_pending[r][i] + SWEEP_DELAY;
+      for (int i = 0; i < arrivals_first[r].size(); i++)
+        if (arrivals_first[r][i] >= lo)
+          arrivals_first[r][i] = arrivals_first[r][i] + SWEEP_DELAY;
       if (red.due != FOREVER && red.due >= lo)
         red.due = red.due + SWEEP_DELAY;
     endfunction
@@ -1351,7 +1368,10 @@ package plf_ref_pkg;
             s.passed = 0;
           end
           SL_DROP: s.drops = 0;
-          SL_SINGLE: s.ecc_single = 0;
+          SL_SINGLE: begin
+            s.ecc_single = 0;
+            s.single_loose = 0;
+          end
           SL_DOUBLE: s.ecc_double = 0;
           SL_POISON: if (data[8]) s.free_poisoned(int'(data[6:0]));
           SL_INJECT: s.inject = data[19:0] & 20'hF3F3F;
@@ -1368,7 +1388,11 @@ package plf_ref_pkg;
       end
       if (a >= 16'hA000) begin
         case (a - 16'hA000)
-          PR_STATUS: pruner.status = pruner.status & ~data[1:0];
+          PR_STATUS: begin
+            pruner.status = pruner.status & ~data[1:0];
+            if (data[0])
+              pruner.status_exact = 1;
+          end
           PR_DROP: pruner.clear_drops();
           PR_SWEEP: begin
             sweeps_base = fence.deaths;
@@ -1447,7 +1471,11 @@ package plf_ref_pkg;
           end
           SL_STALE: value = s.stale() > 65535 ? 65535 : 32'(s.stale());
           SL_DROP: value = s.drops > 65535 ? 65535 : 32'(s.drops);
-          SL_SINGLE: value = 32'(s.ecc_single);
+          SL_SINGLE: begin
+            value = 32'(s.ecc_single);
+            if (s.single_loose)
+              mask = 0;
+          end
           SL_DOUBLE: value = 32'(s.ecc_double);
           SL_POISON: begin
             value = s.poison_word();

@@ -623,6 +623,10 @@ module plf_tb;
     end
     ahb_error_first = 0;
     holdoff_late_reported = 0;
+    for (int g = 0; g < 4; g++) begin
+      lk_first_accept[g] = -1;
+      arr_first_accept[g] = -1;
+    end
     quiet_changed_at = cycle;
     reset_count++;
   endfunction
@@ -1695,12 +1699,27 @@ module plf_tb;
     wait_cycles(REVIVE_DELAY + 4);
     ahb_check({16'h0, REG_CMD_STATUS});
     ahb_check({16'h0, REG_DEAD_LO});
+
+    // Drain slowly and read the valid and doomed counts as they fall. The two counts can be taken one cycle
+    // apart, so they may differ by the entry freed in between.
+    for (int g = 0; g < 4; g++) begin
+      rsp_hold[g] = 0;
+      rsp_ready_pct[g] = 10;
+    end
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] in_use;
+      ahb_read({16'h0, slice_register(i % 4, SL_IN_USE)}, in_use);
+      check(in_use[7:0] + 8'd1 >= in_use[15:8] && in_use[15:8] + 8'd1 >= in_use[7:0],
+            $sformatf("slice %0d: IN_USE reads 0x%04h while only doomed entries drain", i % 4, in_use[15:0]));
+      wait_cycles(8);
+    end
+    for (int g = 0; g < 4; g++)
+      rsp_ready_pct[g] = 100;
     for (int g = 0; g < 4; g++) begin
       foreach (held[g][i])
         held[g][i].hold_response = 0;
       held[g].delete();
       hold_all[g] = 0;
-      rsp_hold[g] = 0;
     end
     wait_quiet();
     revive_all(64'h1 << 22);
@@ -1871,6 +1890,11 @@ module plf_tb;
         fence(p);
       wait_cycles(80);
       if (kind == 4) begin
+        hold_all[g] = 1;
+        send_many(g, OP_LOAD, 46, 40);
+        start = cycle;
+        while (held[g].size() < 40 && cycle < start + 400)
+          @(negedge clk);
         if (path == 1)
           unit.slice[g].retire_poisoned(r);
         ahb_check({16'h0, slice_register(g, SL_POISON)});
@@ -1893,11 +1917,64 @@ module plf_tb;
         ahb_check({16'h0, slice_register(g, SL_IN_USE)});
         if (path == 1)
           revive_all(64'h1 << p);
+        hold_all[g] = 0;
+        respond_held(g, 4, 1);
       end
       wait_quiet();
       check_registers($sformatf("after ECC case %0d on the %s path", kind, path == 0 ? "response" : "retire"));
       ahb_write({16'h0, slice_register(g, SL_STATUS)}, 32'hF);
     end
+
+    // Correct a single error at every bit position of each payload word, on the retire path
+    for (int word = 0; word < 2; word++) begin
+      note($sformatf("single errors at every bit position of payload word %0d", word));
+      for (int g = 0; g < 4; g++)
+        hold_all[g] = 1;
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        plf_ref_request loads[4];
+        logic [31:0] inject = word == 0 ? 32'h1_0000 | 32'(bit_index) : 32'h8_0000 | 32'(bit_index << 8);
+        for (int g = 0; g < 4; g++)
+          void'(ahb_post({16'h0, slice_register(g, SL_INJECT)}, 1'b1, inject, 3'd2, 1'b1, 1'b0));
+        wait_ahb_idle();
+        for (int g = 0; g < 4; g++)
+          loads[g] = send(g, OP_LOAD, 44 + 3 * word);
+        for (int g = 0; g < 4; g++)
+          wait_forwarded(loads[g]);
+      end
+      fence(44 + 3 * word);
+      for (int g = 0; g < 4; g++) begin
+        foreach (held[g][i])
+          held[g][i].hold_response = 0;
+        held[g].delete();
+        hold_all[g] = 0;
+      end
+      wait_quiet();
+      check_registers($sformatf("after single errors at every bit position of word %0d", word));
+    end
+
+    // Poison every sixth entry of each table, then free the poisoned entries one by one
+    note("poisoned entries across the table");
+    for (int g = 0; g < 4; g++) begin
+      hold_all[g] = 1;
+      for (int i = 0; i < unit.entries - 6; i++) begin
+        plf_ref_request r;
+        if (i % 6 == 5)
+          ahb_write({16'h0, slice_register(g, SL_INJECT)}, 32'hF_0000 | 32'((i % 64) << 8) | 32'((i + 7) % 64));
+        r = send(g, OP_LOAD, 45);
+        wait_forwarded(r);
+      end
+      hold_all[g] = 0;
+      respond_held(g, 4, 1);
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++)
+      while (unit.slice[g].poisoned.size() != 0) begin
+        int lowest = int'(unit.slice[g].poison_word() & 32'h7F);
+        ahb_check({16'h0, slice_register(g, SL_POISON)});
+        ahb_check({16'h0, slice_register(g, SL_IN_USE)});
+        ahb_write({16'h0, slice_register(g, SL_POISON)}, 32'h100 | 32'(lowest));
+      end
+    check_registers("after freeing every poisoned entry");
   endtask
 
   function automatic lookup_t make_lookup(int group, bit open = 0, int reduction = 0, logic [1:0] gen = 0);
@@ -1927,24 +2004,26 @@ module plf_tb;
       end
     wait_quiet();
 
-    note("all four ports on one bank");
-    for (int port = 0; port < 4; port++)
-      for (int i = 0; i < 200; i++)
-        lk_queue[port].push_back(make_lookup(int'(rng.below(8)) * 8 + 3));
-    wait_cycles(100);
-    foreach (served_start[port])
-      served_start[port] = lk_served[port];
-    start = cycle;
-    wait_cycles(400);
-    window = int'(cycle - start);
-    foreach (served_end[port])
-      served_end[port] = lk_served[port];
-    for (int port = 0; port < 4; port++) begin
-      int share = int'(served_end[port] - served_start[port]);
-      check(share >= window / 4 - 4 && share <= window / 4 + 4,
-            $sformatf("port %0d served %0d of %0d cycles on one bank", port, share, window));
+    for (int bank = 0; bank < 8; bank++) begin
+      note($sformatf("all four ports on bank %0d", bank));
+      for (int port = 0; port < 4; port++)
+        for (int i = 0; i < 48; i++)
+          lk_queue[port].push_back(make_lookup(int'(rng.below(8)) * 8 + bank));
+      wait_cycles(40);
+      foreach (served_start[port])
+        served_start[port] = lk_served[port];
+      start = cycle;
+      wait_cycles(120);
+      window = int'(cycle - start);
+      foreach (served_end[port])
+        served_end[port] = lk_served[port];
+      for (int port = 0; port < 4; port++) begin
+        int share = int'(served_end[port] - served_start[port]);
+        check(share >= window / 4 - 3 && share <= window / 4 + 3,
+              $sformatf("port %0d served %0d of %0d cycles on bank %0d", port, share, window, bank));
+      end
+      wait_quiet();
     end
-    wait_quiet();
 
     note("random banks with gaps and group writes");
     for (int port = 0; port < 4; port++) begin
@@ -2088,10 +2167,17 @@ module plf_tb;
         break;
       end
     wait_cycles(20);
-    arrive(10, 0, red_gen[10]);
-    wait_cycles(20);
-    arrive(10, 0, red_gen[10], 0);
+    begin
+      logic [63:0] expected = unit.pruner.reduction[10].expected;
+      logic [63:0] last_member = expected & -expected;
+      arrive(10, last_member, red_gen[10]);
+      wait_cycles(40);
+      arrive(10, last_member, red_gen[10], 0);
+      wait_cycles(40);
+      arrive(10, ~last_member, red_gen[10]);
+    end
     wait_closed(10);
+    wait_cycles(40);
     arrive(10, 0, red_gen[10]);
     wait_quiet();
     check_registers("after dropped arrivals");
@@ -2454,7 +2540,7 @@ module plf_tb;
     plf_ref_request waiting_load;
     plf_ref_request waiting_atomic;
     bring_up(0);
-    program_maps(40, 63, 0);
+    program_maps(16, 63, 0);
     wait_holdoff();
 
     note("tick period");
@@ -2488,6 +2574,7 @@ module plf_tb;
     ahb_write({16'h0, REG_TIMEOUT}, 32'd3);
     keep_alive = 64'hFF;
     wait_clear_of_ticks(3 * TICK_SLACK);
+    ahb_write({16'h0, REG_MONITOR_HI}, 32'h00FF_00FF);
     ahb_write({16'h0, REG_MONITOR_LO}, 32'h0000_FFFF);
     wait_until(next_tick(cycle) + 2 * period - 80);
     ahb_check({16'h0, REG_DEAD_LO});
@@ -2501,8 +2588,29 @@ module plf_tb;
     ahb_write({16'h0, REG_MONITOR_LO}, 32'h00FF_00FF);
     wait_cycles(300);
     wait_clear_of_ticks(3 * TICK_SLACK);
+
+    // Deaths pending together are decided one per cycle in round-robin order
+    clear_logs();
+    for (int g = 0; g < 4; g++)
+      send_many(g, OP_LOAD, 16 + 2 * g, 120);
+    wait_cycles(50);
     link_up[5] = 1'b0;
-    wait_cycles(100);
+    wait_quiet();
+    begin
+      longint first[4];
+      int order[$];
+      for (int g = 0; g < 4; g++)
+        check_fence_order(g, 16 + 2 * g, first[g]);
+      for (int g = 0; g < 4; g++)
+        order.push_back(g);
+      order.sort() with (first[item]);
+      note($sformatf("peers 16, 18, 20 and 22 fenced from cycles %0d, %0d, %0d and %0d", first[0], first[1],
+                     first[2], first[3]));
+      check(first[order[3]] - first[order[0]] <= 8, "deaths pending together not decided one per cycle");
+      for (int i = 0; i < 3; i++)
+        check(order[i + 1] == (order[i] + 1) % 4 && first[order[i + 1]] > first[order[i]],
+              "deaths pending together not decided in round-robin order");
+    end
     check_registers("after link loss");
     note("revive while the home link is still down");
     revive_all(64'h1 << 16);
@@ -2616,11 +2724,16 @@ module plf_tb;
     traffic(1);
     wait_cycles(800);
 
-    // Back up the north answers so that the slices hold some at the reset
+    // Back up the north answers of the requests in flight while a store is dropped in every cycle
     mix_refused = 30;
-    for (int g = 0; g < 4; g++)
+    wait_cycles(20);
+    for (int g = 0; g < 4; g++) begin
       rsp_hold[g] = 1;
-    wait_cycles(40);
+      req_auto[g] = 0;
+      req_queue[g].delete();
+      send_many(g, OP_STORE, 200, 40);
+    end
+    wait_cycles(10);
 
     // Reset while every port is offered a transfer
     note("fabric reset in mid-traffic");
@@ -2684,9 +2797,29 @@ module plf_tb;
     check(values.size() == 0 || values[0] == 16'd1 || values[0] == 16'd2,
           $sformatf("TICKS reached %0d first after the reset", values.size() ? values[0] : 0));
 
+    // Reset while a slice access waits, then access the same slice first
+    note("fabric resets during slice accesses");
+    traffic(0);
+    for (int g = 0; g < 4; g++) begin
+      int next_id;
+      void'(ahb_post({16'h0, slice_register(g, SL_STALE)}, 1'b0, 0, 3'd2, 1'b1, 1'b0));
+      wait_cycles(6);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      wait_cycles(6);
+      next_id = ahb_post({16'h0, region_address(g, 7)}, 1'b0, 0);
+      #(period_ns * 0.45);
+      rst_n = 1'b1;
+      release_at = cycle;
+      ahb_wait(next_id);
+      check(xfer[next_id].rdata == 0 && xfer[next_id].finish > release_at + 256,
+            $sformatf("slice %0d: first access after a reset read 0x%08h after %0d cycles", g,
+                      xfer[next_id].rdata, xfer[next_id].finish - release_at));
+      xfer.delete(next_id);
+    end
+
     // Old responses are dropped inside the hold-off
     note("old responses inside the hold-off, new entry outside");
-    traffic(0);
     program_maps(0, 15, 16);
     wait_until(cycle + 1);
     while (holdoff_ticks(1) < 3)
