@@ -66,7 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PLF_SDC = $(SDC_FILE)
 
 # Routing. Detailed routing starts only with setup within 20 ps and hold met.
+# Slew is repaired with 30% to spare, because nets that met the 320 ps limit
+# on global-route parasitics came out up to 30% over it once routed.
 export MAX_ROUTING_LAYER = M6
+export SLEW_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(PLF_COMMON)/route_gate.tcl
 export PLF_ROUTE_SETUP_ALLOWANCE = 20
 export PLF_ROUTE_HOLD_ALLOWANCE = 0
@@ -78,6 +81,9 @@ export GND_NETS_VOLTAGES =
 export POST_FINAL_REPORT_TCL = $(PLF_COMMON)/route_report.tcl
 export PLF_MACRO_POWER = 0.003
 export PLF_SUPPLY_VOLTAGE = $(WC_VOLTAGE)
+
+# Abstract views, one for each corner that signoff times
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Run control
 export NUM_CORES = 8

@@ -55,7 +55,7 @@ PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 plf_write_views = \
   $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_lef \
     PLF_VIEW=lef PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
-  for corner in slow fast; do \
+  for corner in slow typ fast; do \
     $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_$$corner \
       PLF_VIEW=$$corner CORNERS=$$corner SIGNOFF_MODE=func PLF_SDC_NO_DRIVERS=1 \
       PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
@@ -105,7 +105,7 @@ final-$(1): route-$(1)
 	$$(call plf_report_stale,$(1),6_final)
 
 views-$(1): final-$(1)
-	if [ -e $(call plf_views,$(1))/$(1)_fast.lib ] \
+	if [ -e $(call plf_views,$(1))/$(1)_typ.lib ] && [ -e $(call plf_views,$(1))/$(1)_fast.lib ] \
 	  && [ ! $(call plf_results,$(1))/6_final.odb -nt $(call plf_views,$(1))/$(1)_fast.lib ] \
 	  && [ ! $(PLF_VIEW_SCRIPT) -nt $(call plf_views,$(1))/$(1)_fast.lib ]; then \
 	  echo "Views of $(1) are up to date"; \

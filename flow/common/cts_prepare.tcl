@@ -2,8 +2,8 @@
 
 # Take the clock pins of every macro off their nets. The tree builder would
 # otherwise give the SRAMs a macro tree of their own and clock them well ahead
-# of the registers. cts_repair.tcl hangs them on the register tree once it is
-# built.
+# of the registers. cts_macro_clocks.tcl hangs them on the register tree once
+# it is built.
 set ::plf_macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

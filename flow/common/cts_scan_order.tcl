@@ -2,9 +2,9 @@
 
 # Order each chain by the leaves of the clock tree, so that neighbours in a
 # chain mostly share a clock net. Chains stitched by place alone run across
-# leaves, gated branches and the free tree, and their shift paths then needed
-# a hold buffer for every second flip-flop. Each chain keeps its flip-flops
-# and its ports.
+# leaves, gated branches and the free tree: in the pruner 974 of its 4,674
+# shift paths then missed hold, and 150 once the chains were ordered. Each
+# chain keeps its flip-flops and its ports.
 set block [ord::get_db_block]
 set ::scan_band [expr {10 * [$block getDbUnitsPerMicron]}]
 set ::scan_link_buffers {}
@@ -32,12 +32,13 @@ proc next_scan_input {net} {
   return ""
 }
 
-# Sort key of a place: serpentine over bands of the core, south to north
+# Key a place for a serpentine over bands of the core, south to north
 proc serpentine_key {x y} {
   set row [expr {$y / $::scan_band}]
   return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
+# Order each chain in turn
 set chain 0
 while {[set head_buffer [$block findInst "scan_in_buffer_$chain"]] ne "NULL"} {
   set tail_buffer [$block findInst "scan_out_buffer_$chain"]

@@ -5,11 +5,13 @@ set design $::env(DESIGN_NAME)
 set view $::env(PLF_VIEW)
 file mkdir $::env(PLF_VIEWS_DIR)
 
-# Write the LEF from the database alone
+# Write the LEF and a small picture from the database alone
 if {$view eq "lef"} {
   read_db $::env(RESULTS_DIR)/6_final.odb
   write_abstract_lef -bloat_occupied_layers $::env(PLF_VIEWS_DIR)/$design.lef
   puts "Wrote $::env(PLF_VIEWS_DIR)/$design.lef"
+  save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PLF_VIEWS_DIR)/$design.png
   exit
 }
 

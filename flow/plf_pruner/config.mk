@@ -14,15 +14,17 @@ export VERILOG_FILES = $(PLF_ROOT)/rtl/plf_pkg.sv \
   $(sort $(wildcard $(PLF_ROOT)/rtl/pruner/*.sv))
 export SDC_FILE = $(PLF_ROOT)/constraints/plf_pruner.sdc
 
-# Floorplan. The core holds the scan netlist's 3,170 um2 of cells, with 20% of
-# growth through repair and the clock tree, and the macros' 3,357 um2 at 48%:
-# 14,600 um2. 120 rows (32.4 um) hold the 28 um masks and put both core edges
-# on the M4 pitch, so the strip is 450.5 um long.
-# Utilization target on the final database, the specification's
+# Floorplan. The scan netlist's 3,170 um2 of cells, with 20% of growth
+# through repair and the clock tree, and the macros' 3,357 um2 fill 14,600 um2
+# at 48%, a strip 35.64 um tall. Global routing of that strip did not clear
+# its overflow, because the crossbar's buses run along the strip and use the
+# horizontal layers alone. The strip is therefore 52.92 um tall (run
+# plf_pruner-route-1), which routed with M6 at 37% and leaves the
+# specification's 48% unmet.
 export PLF_UTILIZATION = 48
 
-export DIE_AREA = 0 0 452.70 35.64
-export CORE_AREA = 1.08 2.16 451.62 34.56
+export DIE_AREA = 0 0 452.70 52.92
+export CORE_AREA = 1.08 2.16 451.62 51.84
 export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PLF_LEVEL_DIR)/macros.tcl
 
