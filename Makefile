@@ -10,11 +10,17 @@ help:
 	@echo "make bench        testbench runs on the RTL (Verilator)"
 	@echo "make ci           the checks that CI runs"
 	@echo "make place-LEVEL  synthesis through placement of one level ($(LEVELS))"
+	@echo "make views-LEVEL  a partition to GDS and its abstract views"
+	@echo "make final-plf    the top to GDS"
+	@echo "make signoff      every level to GDS, signoff on each, and the project's own checks"
 
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include scripts/checks.mk
+-include scripts/timing.mk
+-include tb/scan/scan.mk
 
 .PHONY: help
 
@@ -102,3 +108,36 @@ ci-check-plf_slice:
 
 ci-check-tests:
 	$(call ci_step,check-floorplan-bad-inputs,tests/cases/check_floorplan_bad_inputs.sh plf_slice $(CI_SLICE_LEGAL))
+
+# Sign-off of the whole design from a clean checkout. The levels are built in
+# order, each level is signed off by the signoff command, and the project's
+# own checks run on the final databases. A failed step stops no other, and
+# the summary gives every step's verdict.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-plf
+SIGNOFF_RUNS := signoff-plf_slice signoff-plf_pruner signoff-plf
+SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
+  check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf \
+  flat-timing trial-timing clock-report \
+  shift-plf_slice shift-plf_pruner shift-plf fourstate
+
+signoff_step = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+  echo "signoff: $(1) started"; \
+  if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+    echo "signoff: $(1) passed in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; \
+  else \
+    echo "signoff: $(1) FAILED in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; \
+    failed="$$failed $(1)"; \
+  fi
+
+.PHONY: signoff $(SIGNOFF_RUNS)
+
+signoff:
+	@failed=""; \
+	$(foreach step,$(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS),$(call signoff_step,$(step));) \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The signoff command on one level, into build/signoff/LEVEL-base
+$(SIGNOFF_RUNS): signoff-%:
+	signoff run signoff/$*.toml

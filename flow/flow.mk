@@ -29,13 +29,13 @@ plf_report = for mode in func shift; do \
 plf_logs = $(PLF_FLOW_ROOT)/build/$(1)/logs/asap7/$(1)/base
 plf_views = $(PLF_FLOW_ROOT)/build/$(1)/views
 
-# Remove a stage's result when one of the scripts that make it is newer, so
-# that ORFS runs that stage and every later one again
-plf_refresh = for script in $(2); do \
-  if [ -e $(1) ] && [ $$script -nt $(1) ]; then \
-    echo "$$script changed: $(notdir $(1)) is made again"; rm -f $(1); \
-  fi; \
-  done
+# Run ORFS on one level with its stage stamps: stages whose inputs changed
+# in content are removed first, and the stamps of the finished ones are
+# written afterwards, also when the run fails
+plf_stamps = $(PLF_FLOW_ROOT)/scripts/stage_stamps.sh
+plf_stamped = $(plf_stamps) restore $(1) && { \
+  $(call plf_orfs,$(1)) $(2); status=$$?; \
+  $(plf_stamps) record $(1); exit $$status; }
 
 # Report a stage once for each new database
 plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
@@ -45,9 +45,6 @@ plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
     $(call plf_report,$(1),$(2)); \
   fi
 
-PLF_CTS_SCRIPTS = $(wildcard $(PLF_FLOW_ROOT)/flow/common/cts_*.tcl)
-PLF_ROUTE_SCRIPTS = $(PLF_FLOW_ROOT)/flow/common/route_gate.tcl
-PLF_FINAL_SCRIPTS = $(PLF_FLOW_ROOT)/flow/common/route_report.tcl
 PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 
 # Write the abstract views, each in a session of its own, and copy them with
@@ -69,21 +66,21 @@ define plf_partition_targets
 .PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
 
 synth-$(1):
-	$(call plf_orfs,$(1)) synth
+	$$(call plf_stamped,$(1),synth)
 
 floorplan-$(1): synth-$(1)
-	$(call plf_orfs,$(1)) floorplan
+	$$(call plf_stamped,$(1),floorplan)
 	$$(call plf_report,$(1),2_floorplan)
 
 place-$(1): synth-$(1)
-	$(call plf_orfs,$(1)) place
+	$$(call plf_stamped,$(1),place)
 	$$(call plf_report,$(1),3_place)
 
 report-place-$(1):
 	$$(call plf_report,$(1),3_place)
 
 ci-place-$(1): synth-$(1)
-	$(call plf_orfs,$(1)) 3_3_place_gp
+	$$(call plf_stamped,$(1),3_3_place_gp)
 	for mode in func shift; do \
 	  $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_FLOW_ROOT)/flow/common/check_placed.tcl \
 	    RUN_LOG_NAME_STEM=3_check_$$$$mode SIGNOFF_MODE=$$$$mode \
@@ -91,27 +88,24 @@ ci-place-$(1): synth-$(1)
 	done
 
 cts-$(1):
-	$$(call plf_refresh,$(call plf_results,$(1))/4_1_cts.odb,$(PLF_CTS_SCRIPTS))
-	$(call plf_orfs,$(1)) cts
+	$$(call plf_stamped,$(1),cts)
 	$$(call plf_report_stale,$(1),4_cts)
 
 route-$(1): cts-$(1)
-	$$(call plf_refresh,$(call plf_results,$(1))/5_1_grt.odb,$(PLF_ROUTE_SCRIPTS))
-	$(call plf_orfs,$(1)) route
+	$$(call plf_stamped,$(1),route)
 
 final-$(1): route-$(1)
-	$$(call plf_refresh,$(call plf_logs,$(1))/6_report.log,$(PLF_FINAL_SCRIPTS))
-	$(call plf_orfs,$(1)) finish
+	$$(call plf_stamped,$(1),finish)
 	$$(call plf_report_stale,$(1),6_final)
 
 views-$(1): final-$(1)
-	if [ -e $(call plf_views,$(1))/$(1)_typ.lib ] && [ -e $(call plf_views,$(1))/$(1)_fast.lib ] \
-	  && [ ! $(call plf_results,$(1))/6_final.odb -nt $(call plf_views,$(1))/$(1)_fast.lib ] \
-	  && [ ! $(PLF_VIEW_SCRIPT) -nt $(call plf_views,$(1))/$(1)_fast.lib ]; then \
+	$(plf_stamps) restore $(1)
+	if [ -e $(call plf_views,$(1))/$(1)_fast.lib ]; then \
 	  echo "Views of $(1) are up to date"; \
 	else \
 	  $$(call plf_write_views,$(1)); \
 	fi
+	$(plf_stamps) record $(1)
 endef
 
 $(foreach partition,$(PLF_PARTITIONS),$(eval $(call plf_partition_targets,$(partition))))

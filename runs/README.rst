@@ -66,6 +66,18 @@ SRAM views are estimates.
      - 3,104
      - see record
 
-Hold is shown before the clock tree, with ideal clocks, so the fast-corner
-misses are not yet repaired. The commit is the one whose RTL and flow the run
+   * - `plf_pruner-route-1 <plf_pruner-route-1.rst>`_
+     - 51c2bee
+     - GDS (52.92 um strip); the 35.64 and 46.44 um strips stopped in global routing
+     - +35.3
+     - 0
+     - +12.6 / +1.0
+     - 0 (52.92 um); not cleared (35.64, 46.44 um)
+     - 0
+     - 3,559
+     - 31.3%
+
+In the placement runs, hold is shown before the clock tree, with ideal
+clocks, so the fast-corner misses are not yet repaired. Routed runs give the
+figures of the signoff command. The commit is the one whose RTL and flow the run
 used.

@@ -49,3 +49,18 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+# Netlist, routed database and layout from the level's flow
+
+[files]
+synth = "build/plf_pruner/results/asap7/plf_pruner/base/1_2_yosys.v"
+odb = "build/plf_pruner/results/asap7/plf_pruner/base/6_final.odb"
+gds = "build/plf_pruner/results/asap7/plf_pruner/base/6_final.gds"
+
+# Scan, swapped in after synthesis
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flip-flops are swapped in after synthesis, and the chains are stitched at placement and ordered on the clock tree."
