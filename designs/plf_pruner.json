@@ -2,7 +2,9 @@
   "top": "plf_pruner",
   "files": [
     "rtl/plf_pkg.sv",
-    "rtl/lib/*.sv",
+    "rtl/lib/plf_clock_gate.sv",
+    "rtl/lib/plf_group_ram.sv",
+    "rtl/lib/plf_reduction_rf.sv",
     "rtl/pruner/*.sv"
   ],
   "inc": [],
@@ -21,6 +23,10 @@
   "bench": {
     "top": "plf_tb",
     "files": [
+      "rtl/lib/plf_payload_rf.sv",
+      "rtl/lib/plf_region_ram.sv",
+      "rtl/lib/plf_reset_sync.sv",
+      "rtl/lib/plf_sync.sv",
       "rtl/slice/*.sv",
       "rtl/top/*.sv",
       "model/*.sv",

@@ -240,7 +240,10 @@ Second review
        request that needs the region map waits in IN.
      - Bench run config_ahb (a region-map write during back-to-back stores,
        so that an accepted request needs the region map in the write's
-       cycle).
+       cycle, and a write while a stalled crossbar holds loads and stores in
+       the input stage, each of which gets exactly one outcome, judged
+       against the old word and then, from the requests that waited in the
+       input stage on, the new one).
    * - DR-19
      - serious
      - A reduction opened while none of its members is live never closes,

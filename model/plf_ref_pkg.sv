@@ -455,12 +455,12 @@ package plf_ref_pkg;
     int unsigned ecc_double;
     bit [3:0] status;
     bit poison_seen;
-    bit single_loose;
     longint holdoff_until;
     longint region_write_lo;
     longint region_write_hi;
     bit previous_forwarded;
     longint last_forward;
+    longint north_low;
 
     function new(int slice_id, plf_ref_fence unit_fence);
       id = slice_id;
@@ -483,12 +483,12 @@ package plf_ref_pkg;
       clear_counts();
       status = 0;
       poison_seen = 0;
-      single_loose = 0;
       holdoff_until = FOREVER;
       region_write_lo = FOREVER;
       region_write_hi = -1;
       previous_forwarded = 0;
       last_forward = at;
+      north_low = at;
     endfunction
 
     function void clear_counts();
@@ -573,10 +573,19 @@ package plf_ref_pkg;
       return 0;
     endfunction
 
+    // Region words that a request resolved at the given cycle can have read. One that was not forwarded four
+    // cycles after it was read has stalled, and it can have waited in the input stage while a write took the map.
+    function void map_words(plf_ref_request r, longint resolved, ref logic [63:0] words[$]);
+      longint read_by = resolved - 4;
+      if (read_by <= r.accepted + 1)
+        read_by = r.accepted;
+      region[r.region].possible(r.accepted, read_by, words);
+    endfunction
+
     // A store that is dropped rather than forwarded
     function bit drop_possible(plf_ref_request r, longint upto);
       logic [63:0] words[$];
-      region[r.region].possible(r.accepted, r.accepted, words);
+      map_words(r, upto, words);
       foreach (words[i]) begin
         if (!region_allows(words[i][31:0], r.op))
           return 1;
@@ -637,7 +646,7 @@ package plf_ref_pkg;
       if (hdr[31:0] != r.hdr[31:0] || hdr[127:49] != r.hdr[127:49])
         fail($sformatf("%s: forwarded header %h, offered %h", name(r), hdr, r.hdr));
       checked_from = alloc_from > r.accepted ? alloc_from : r.accepted + 1;
-      region[r.region].possible(r.accepted, r.accepted, words);
+      map_words(r, now, words);
       foreach (words[i]) begin
         logic [31:0] word = words[i][31:0];
         if (!region_allows(word, r.op))
@@ -668,6 +677,7 @@ package plf_ref_pkg;
                        peer));
       previous_forwarded = 1;
       last_forward = now;
+      r.peer = peer;
       if (r.op == OP_STORE || as_local) begin
         r.local_request = as_local;
         void'(by_tag.delete(int'(r.tag)));
@@ -692,6 +702,7 @@ package plf_ref_pkg;
       logic [3:0] stamped = hdr[25:22];
       plf_ref_request r = index < entries ? entry[index] : null;
       bit can_pass;
+      bit may_wait;
       bit must_pass;
       sent++;
       if (now < holdoff_until + 2 || r == null)
@@ -701,7 +712,11 @@ package plf_ref_pkg;
       if (r.peer != peer || r.epoch != stamped)
         return;
       can_pass = fence.epoch_possible(peer, now, now + 3, stamped);
-      must_pass = !fence.fenced_possible(peer, r.accepted, now + 3, stamped) && now > holdoff_until + 4;
+      // A response that waits for the payload read port, behind a stalled north port or behind retire errors, is
+      // checked again in each cycle it waits, so a later fence can still fail it
+      may_wait = north_low > now - 128 || fence.last_death > now - 256;
+      must_pass = !may_wait && !fence.fenced_possible(peer, r.accepted, now + 3, stamped) &&
+                  now > holdoff_until + 4;
       if (!can_pass)
         return;
       r.responses.push_back(hdr);
@@ -736,8 +751,6 @@ package plf_ref_pkg;
       end else if (errors0 == 1 || errors1 == 1) begin
         ecc_single++;
         status[1] = 1;
-        if (errors0 == 1 && errors1 == 1)
-          single_loose = 1;
       end
     endfunction
 
@@ -776,7 +789,7 @@ package plf_ref_pkg;
       if (!r.forwarded) begin
         if (!r.resolved)
           r.resolved = 1;
-        region[r.region].possible(r.accepted, r.accepted, words);
+        map_words(r, now, words);
         foreach (words[i]) begin
           logic [31:0] word = words[i][31:0];
           bit allowed = region_allows(word, r.op);
@@ -1368,10 +1381,7 @@ package plf_ref_pkg;
             s.passed = 0;
           end
           SL_DROP: s.drops = 0;
-          SL_SINGLE: begin
-            s.ecc_single = 0;
-            s.single_loose = 0;
-          end
+          SL_SINGLE: s.ecc_single = 0;
           SL_DOUBLE: s.ecc_double = 0;
           SL_POISON: if (data[8]) s.free_poisoned(int'(data[6:0]));
           SL_INJECT: s.inject = data[19:0] & 20'hF3F3F;
@@ -1471,11 +1481,7 @@ package plf_ref_pkg;
           end
           SL_STALE: value = s.stale() > 65535 ? 65535 : 32'(s.stale());
           SL_DROP: value = s.drops > 65535 ? 65535 : 32'(s.drops);
-          SL_SINGLE: begin
-            value = 32'(s.ecc_single);
-            if (s.single_loose)
-              mask = 0;
-          end
+          SL_SINGLE: value = 32'(s.ecc_single);
           SL_DOUBLE: value = 32'(s.ecc_double);
           SL_POISON: begin
             value = s.poison_word();

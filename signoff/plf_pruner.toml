@@ -64,3 +64,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan flip-flops are swapped in after synthesis, and the chains are stitched at placement and ordered on the clock tree."
+
+# Coverage points that no input reaches
+
+[[coverage.exclude]]
+module = "plf_pruner_config"
+text = ["default: register_data = '0;"]
+reason = "The AHB-Lite slave answers pruner offsets above SWEEP_COUNT (0xA014 to 0xA01C) with ERROR, so register offsets 5 to 7 never reach the pruner."
+
+# Spine port
+
+[[allow]]
+what = "unread_input"
+names = ["upd_epoch"]
+reason = "Every partition takes the whole update word of the spine. The pruner removes dead peers and needs the dead bit, never the epoch."

@@ -70,3 +70,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan flip-flops are swapped in after synthesis, and the chains are stitched at placement and ordered on the clock tree."
+
+# Coverage points that no input reaches
+
+[[coverage.exclude]]
+module = "plf_slice_response"
+text = ["end else if (check_word_hits && (word_dead || word_epoch != check_rsp.epoch)) begin"]
+reason = "A response waits in the check stage only while it passes, and a word with dead = 1 for its peer makes it fail and leave in that cycle. The epoch of a peer changes only in such a word, and a passing response carries the current epoch, so no word reaches this branch."

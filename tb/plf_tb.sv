@@ -712,6 +712,7 @@ module plf_tb;
       last_xb_low[g] = cycle;
     if (!pg_rsp_ready[g])
       last_rsp_low[g] = cycle;
+    s.north_low = last_rsp_low[g];
 
     // Take the accepted request header
     if (pg_req_valid[g] && pg_req_ready[g] && req_current[g] != null) begin
@@ -855,6 +856,7 @@ module plf_tb;
   function automatic void ahb_finish(int id, bit error);
     logic [15:0] a = xfer[id].addr[15:0];
     bit legal = unit.legal(xfer[id].addr, xfer[id].size);
+    bit either = legal && unit.decode(xfer[id].addr) == 2;
     xfer[id].done = 1;
     xfer[id].error = error;
     xfer[id].rdata = ahb_hrdata;
@@ -862,7 +864,7 @@ module plf_tb;
     if (!xfer[id].sel) begin
       if (error)
         fail("ERROR response to a transfer with ahb_hsel low");
-    end else if (legal && error) begin
+    end else if (legal && error && !either) begin
       fail($sformatf("ERROR response to a legal access at 0x%08h", xfer[id].addr));
     end else if (!legal && !error) begin
       fail($sformatf("OKAY response to an illegal access at 0x%08h size %0d", xfer[id].addr, xfer[id].size));
@@ -1598,6 +1600,52 @@ module plf_tb;
       wait_quiet();
       check_registers("after every peer was revived");
     end
+    simultaneous_deaths();
+  endtask
+
+  // Kill pairs of peers in one cycle by the loss of a shared home port, each with a load that waits for its retire
+  // error. Each pair lies above or below the round-robin position that the pair before leaves.
+  task automatic simultaneous_deaths();
+    int pairs[$] = '{0, 10, 54, 55, 1, 26, 33, 35, 4, 8, 60, 63, 28, 29, 15, 16, 31, 32, 47, 49, 17, 23};
+    logic [63:0] monitored = 0;
+    logic [31:0] home[8];
+    for (int k = 0; k < 8; k++)
+      home[k] = 0;
+    for (int i = 0; i < pairs.size(); i++) begin
+      int port = 1 + i / 2;
+      home[pairs[i] / 8][4 * (pairs[i] % 8) +: 4] = 4'(port);
+      monitored[pairs[i]] = 1;
+    end
+    for (int k = 0; k < 8; k++)
+      ahb_write({16'h0, REG_HOME + 16'(4 * k)}, home[k]);
+    ahb_write({16'h0, REG_MONITOR_LO}, monitored[31:0]);
+    ahb_write({16'h0, REG_MONITOR_HI}, monitored[63:32]);
+    for (int i = 0; i < pairs.size(); i += 2) begin
+      plf_ref_request loads[2];
+      int port = 1 + i / 2;
+      note($sformatf("peers %0d and %0d die together by the loss of port %0d", pairs[i], pairs[i + 1], port));
+      for (int j = 0; j < 2; j++) begin
+        int g = pairs[i + j] % 4;
+        hold_all[g] = 1;
+        loads[j] = send(g, OP_LOAD, pairs[i + j]);
+        wait_forwarded(loads[j]);
+        hold_all[g] = 0;
+        foreach (held[g][k])
+          held[g][k].hold_response = 0;
+        held[g].delete();
+      end
+      link_up[port] = 1'b0;
+      wait_cycles(60);
+      link_up[port] = 1'b1;
+      wait_quiet();
+      for (int j = 0; j < 2; j++)
+        check(loads[j].answered && loads[j].answer_status == STATUS_RETIRED,
+              $sformatf("load to peer %0d not retired after its death together with peer %0d", pairs[i + j],
+                        pairs[i + 1 - j]));
+    end
+    ahb_write({16'h0, REG_MONITOR_LO}, 32'h0);
+    ahb_write({16'h0, REG_MONITOR_HI}, 32'h0);
+    check_registers("after deaths pending together");
   endtask
 
   // Full-table drain and retire priority
@@ -1675,10 +1723,11 @@ module plf_tb;
     for (int g = 0; g < 4; g++) begin
       rsp_hold[g] = 1;
       hold_all[g] = 1;
-      send_many(g, OP_LOAD, 22, 24 + 3 * g);
+      send_many(g, OP_LOAD, 22, unit.entries);
     end
     start = cycle;
-    while (held[3].size() < 33 && cycle < start + 400)
+    while (cycle < start + 3000 && (held[0].size() < unit.entries || held[1].size() < unit.entries ||
+                                    held[2].size() < unit.entries || held[3].size() < unit.entries))
       @(negedge clk);
     fence(22);
     wait_cycles(100);
@@ -1686,7 +1735,7 @@ module plf_tb;
     // Allow entries whose retire answers wait in the output queue to be free already
     for (int g = 0; g < 4; g++) begin
       logic [31:0] in_use;
-      int doomed = 24 + 3 * g;
+      int doomed = unit.entries;
       ahb_read({16'h0, slice_register(g, SL_IN_USE)}, in_use);
       note($sformatf("IN_USE of slice %0d reads 0x%04h with %0d entries doomed", g, in_use[15:0], doomed));
       check(in_use[7:0] == in_use[15:8] && in_use[7:0] <= 8'(doomed) && in_use[7:0] >= 8'(doomed - 8),
@@ -1700,21 +1749,38 @@ module plf_tb;
     ahb_check({16'h0, REG_CMD_STATUS});
     ahb_check({16'h0, REG_DEAD_LO});
 
-    // Drain slowly and read the valid and doomed counts as they fall. The two counts can be taken one cycle
-    // apart, so they may differ by the entry freed in between.
-    for (int g = 0; g < 4; g++) begin
-      rsp_hold[g] = 0;
-      rsp_ready_pct[g] = 10;
+    // Let one retire error out of every slice at a time, and read the counts while they stand still. Every held
+    // entry is doomed, so the valid and doomed counts must agree at each step.
+    begin
+      int previous[4];
+      for (int g = 0; g < 4; g++) begin
+        logic [31:0] in_use;
+        ahb_read({16'h0, slice_register(g, SL_IN_USE)}, in_use);
+        previous[g] = int'(in_use[7:0]);
+      end
+      note("retire errors taken one at a time while IN_USE is read");
+      for (int step = 0; step < unit.entries + 12; step++) begin
+        for (int g = 0; g < 4; g++)
+          rsp_hold[g] = 0;
+        wait_cycles(1);
+        for (int g = 0; g < 4; g++)
+          rsp_hold[g] = 1;
+        wait_cycles(8);
+        for (int g = 0; g < 4; g++) begin
+          logic [31:0] in_use;
+          ahb_read({16'h0, slice_register(g, SL_IN_USE)}, in_use);
+          check(in_use[7:0] == in_use[15:8] && int'(in_use[7:0]) <= previous[g] &&
+                previous[g] - int'(in_use[7:0]) <= 1,
+                $sformatf("slice %0d: IN_USE reads 0x%04h after %0d valid entries, one retire error taken", g,
+                          in_use[15:0], previous[g]));
+          previous[g] = int'(in_use[7:0]);
+        end
+      end
+      for (int g = 0; g < 4; g++) begin
+        check(previous[g] == 0, $sformatf("slice %0d: %0d entries left after every retire error", g, previous[g]));
+        rsp_hold[g] = 0;
+      end
     end
-    for (int i = 0; i < 24; i++) begin
-      logic [31:0] in_use;
-      ahb_read({16'h0, slice_register(i % 4, SL_IN_USE)}, in_use);
-      check(in_use[7:0] + 8'd1 >= in_use[15:8] && in_use[15:8] + 8'd1 >= in_use[7:0],
-            $sformatf("slice %0d: IN_USE reads 0x%04h while only doomed entries drain", i % 4, in_use[15:0]));
-      wait_cycles(8);
-    end
-    for (int g = 0; g < 4; g++)
-      rsp_ready_pct[g] = 100;
     for (int g = 0; g < 4; g++) begin
       foreach (held[g][i])
         held[g][i].hold_response = 0;
@@ -1792,6 +1858,29 @@ module plf_tb;
     wait_quiet();
     check_registers("after stale responses");
 
+    // Fence the peer of responses that wait behind a stalled north port
+    note("responses waiting for the north port when their peer is fenced");
+    for (int g = 0; g < 4; g++) begin
+      rsp_hold[g] = 1;
+      hold_all[g] = 1;
+      send_many(g, OP_LOAD, 6, 16);
+    end
+    start = cycle;
+    while (cycle < start + 400 && (held[0].size() < 16 || held[1].size() < 16 || held[2].size() < 16 ||
+                                   held[3].size() < 16))
+      @(negedge clk);
+    for (int g = 0; g < 4; g++) begin
+      hold_all[g] = 0;
+      respond_held(g, 2, 1);
+    end
+    wait_cycles(40);
+    fence(6);
+    wait_cycles(40);
+    for (int g = 0; g < 4; g++)
+      rsp_hold[g] = 0;
+    wait_quiet();
+    check_registers("after responses held behind the north port");
+
     // Table full: allocation waits and the request path stalls
     note("full table on slice 1");
     hold_all[1] = 1;
@@ -1807,6 +1896,31 @@ module plf_tb;
     hold_all[1] = 0;
     respond_held(1, 2, 1);
     wait_quiet();
+
+    // Answer every entry of each table, then send each response again to the freed entry
+    note("a second response for every entry");
+    begin
+      plf_ref_request loads[4][$];
+      longint start = cycle;
+      for (int g = 0; g < 4; g++) begin
+        hold_all[g] = 1;
+        for (int i = 0; i < unit.entries; i++)
+          loads[g].push_back(send(g, i % 4 == 3 ? OP_ATOMIC : OP_LOAD, 8 + i % 8));
+      end
+      while (cycle < start + 2000 && (held[0].size() < unit.entries || held[1].size() < unit.entries ||
+                                      held[2].size() < unit.entries || held[3].size() < unit.entries))
+        @(negedge clk);
+      for (int g = 0; g < 4; g++) begin
+        hold_all[g] = 0;
+        respond_held(g, 2, 1);
+      end
+      wait_quiet();
+      for (int g = 0; g < 4; g++)
+        foreach (loads[g][i])
+          rsp_direct[g].push_back(response_for(loads[g][i]));
+      wait_quiet();
+    end
+    check_registers("after a second response for every entry");
 
     // Refused requests, dropped stores and stores to a dead peer
     note("refused requests and dropped stores");
@@ -1925,6 +2039,22 @@ module plf_tb;
       ahb_write({16'h0, slice_register(g, SL_STATUS)}, 32'hF);
     end
 
+    // Count one corrected read for a payload with a single error in each word
+    note("single errors in both payload words of one entry");
+    for (int g = 0; g < 4; g++) begin
+      ahb_write({16'h0, slice_register(g, SL_SINGLE)}, 32'h0);
+      ahb_write({16'h0, slice_register(g, SL_DOUBLE)}, 32'hFFFF);
+      ahb_write({16'h0, slice_register(g, SL_INJECT)}, 32'h5_0000 | 32'(9 * g + 3));
+      void'(send(g, OP_LOAD, 24 + g));
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      ahb_check({16'h0, slice_register(g, SL_SINGLE)});
+      ahb_check({16'h0, slice_register(g, SL_DOUBLE)});
+      ahb_check({16'h0, slice_register(g, SL_STATUS)});
+      ahb_write({16'h0, slice_register(g, SL_STATUS)}, 32'hF);
+    end
+
     // Correct a single error at every bit position of each payload word, on the retire path
     for (int word = 0; word < 2; word++) begin
       note($sformatf("single errors at every bit position of payload word %0d", word));
@@ -1952,28 +2082,37 @@ module plf_tb;
       check_registers($sformatf("after single errors at every bit position of word %0d", word));
     end
 
-    // Poison every sixth entry of each table, then free the poisoned entries one by one
+    // Poison every entry of each table, then free the poisoned entries from the lowest up
     note("poisoned entries across the table");
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < 4; g++)
       hold_all[g] = 1;
-      for (int i = 0; i < unit.entries - 6; i++) begin
-        plf_ref_request r;
-        if (i % 6 == 5)
-          ahb_write({16'h0, slice_register(g, SL_INJECT)}, 32'hF_0000 | 32'((i % 64) << 8) | 32'((i + 7) % 64));
-        r = send(g, OP_LOAD, 45);
-        wait_forwarded(r);
-      end
+    for (int i = 0; i < unit.entries; i++) begin
+      plf_ref_request loads[4];
+      logic [31:0] inject = 32'hF_0000 | 32'((i % 64) << 8) | 32'((i + 7) % 64);
+      for (int g = 0; g < 4; g++)
+        void'(ahb_post({16'h0, slice_register(g, SL_INJECT)}, 1'b1, inject, 3'd2, 1'b1, 1'b0));
+      wait_ahb_idle();
+      for (int g = 0; g < 4; g++)
+        loads[g] = send(g, OP_LOAD, 45);
+      for (int g = 0; g < 4; g++)
+        wait_forwarded(loads[g]);
+    end
+    for (int g = 0; g < 4; g++) begin
       hold_all[g] = 0;
       respond_held(g, 4, 1);
     end
     wait_quiet();
-    for (int g = 0; g < 4; g++)
+    for (int g = 0; g < 4; g++) begin
+      int freed = 0;
       while (unit.slice[g].poisoned.size() != 0) begin
         int lowest = int'(unit.slice[g].poison_word() & 32'h7F);
         ahb_check({16'h0, slice_register(g, SL_POISON)});
-        ahb_check({16'h0, slice_register(g, SL_IN_USE)});
+        if (freed % 8 == 0)
+          ahb_check({16'h0, slice_register(g, SL_IN_USE)});
         ahb_write({16'h0, slice_register(g, SL_POISON)}, 32'h100 | 32'(lowest));
+        freed++;
       end
+    end
     check_registers("after freeing every poisoned entry");
   endtask
 
@@ -2181,6 +2320,7 @@ module plf_tb;
     arrive(10, 0, red_gen[10]);
     wait_quiet();
     check_registers("after dropped arrivals");
+    ahb_write({16'h0, PRUNER_BASE + PR_DROP}, 32'h1);
 
     note("open of an open reduction is refused");
     open_reduction(0, 22, 11);
@@ -2254,6 +2394,17 @@ module plf_tb;
     wait_cycles(200);
     check_registers("after the sweep case");
 
+    // Fence three peers within one sweep of 64 cycles, which runs one more sweep after it
+    note("three fences during one sweep");
+    ahb_write({16'h0, PRUNER_BASE + PR_SWEEP}, 32'h0);
+    for (int p = 56; p < 59; p++) begin
+      fence(p);
+      used[p] = 1;
+      wait_cycles(12);
+    end
+    wait_cycles(300);
+    ahb_expect({16'h0, PRUNER_BASE + PR_SWEEP}, 32'd2, 32'hFFFF_FFFF, "SWEEP_COUNT after three fences in one sweep");
+
     // Fence of a missing member at every offset around the last arrival
     note("fence at every offset from 3 before to 70 after the last arrival");
     for (int p = 10; p < 63; p++)
@@ -2311,12 +2462,92 @@ module plf_tb;
     check_registers("after the offset sweep");
   endtask
 
+  // Write a region word while the crossbar stalls the slice, so that requests wait in its input stage
+  task automatic region_write_in_stall(int g, int region, logic [31:0] word);
+    plf_ref_request batch[$];
+    int old_peer = int'(standard_region(g, region) >> 5) & 63;
+    int new_peer = int'(word[10:5]);
+    int id;
+    int first_new = -1;
+    int new_before = 0;
+    longint write_start;
+    longint write_end;
+    longint release_at;
+    note($sformatf("region %0d of slice %0d written while the crossbar stalls its requests", region, g));
+    clear_logs();
+    xb_ready_pct[g] = 0;
+    wait_cycles(4);
+    for (int i = 0; i < 20; i++)
+      batch.push_back(send(g, i % 3 == 0 ? OP_STORE : i % 3 == 1 ? OP_LOAD : OP_ATOMIC, region));
+    wait_cycles(40);
+    check(last_req_ready[g] < cycle - 20, $sformatf("slice %0d: pg_req_ready high behind a stalled crossbar", g));
+    id = ahb_post({16'h0, region_address(g, region)}, 1'b1, word);
+    ahb_wait(id);
+    write_start = xfer[id].start;
+    write_end = xfer[id].finish;
+    xfer.delete(id);
+    wait_cycles(6);
+    xb_ready_pct[g] = 100;
+    release_at = cycle;
+
+    // Follow with requests that meet no stall, which must take exactly five cycles
+    wait_cycles(30);
+    exact_enabled[g] = 1;
+    for (int i = 0; i < 12; i++)
+      batch.push_back(send(g, i % 2 == 0 ? OP_STORE : OP_LOAD, region));
+    wait_quiet();
+    exact_enabled[g] = 0;
+
+    // Classify each request by the word it was judged against, in the order of acceptance
+    foreach (batch[i]) begin
+      plf_ref_request r = batch[i];
+      bit old_used = r.forwarded && r.peer == old_peer;
+      bit new_used;
+      if (word[0] && word[4])
+        new_used = r.forwarded && r.peer == new_peer;
+      else
+        new_used = !r.forwarded && r.resolved &&
+                   (r.op == OP_STORE || r.answered && r.answer_status == STATUS_REFUSED);
+      if (old_used == new_used) begin
+        fail($sformatf("%s: lost or judged against neither word (forwarded %0d peer %0d answered %0d)",
+                       unit.slice[g].name(r), r.forwarded, r.peer, r.answered));
+        continue;
+      end
+      if (new_used && first_new < 0)
+        first_new = i;
+      if (old_used && first_new >= 0)
+        fail($sformatf("%s: judged against the old word after a request before it used the new one",
+                       unit.slice[g].name(r)));
+      if (new_used && r.accepted < write_start)
+        new_before++;
+      if (old_used && r.accepted > write_end)
+        fail($sformatf("%s: accepted after the write and judged against the old word", unit.slice[g].name(r)));
+      if (r.forwarded && r.accepted > release_at + 30 && r.forward_cycle - r.accepted != 5)
+        fail($sformatf("%s: forwarded %0d cycles after acceptance with nothing stalled", unit.slice[g].name(r),
+                       r.forward_cycle - r.accepted));
+    end
+
+    // The request on the crossbar pins read the map long before, and the last one taken before the write waited
+    // in the input stage
+    check(batch[0].forwarded && batch[0].peer == old_peer,
+          $sformatf("slice %0d: request held on xb_req_hdr was not judged against the old word", g));
+    for (int i = batch.size() - 1; i >= 0; i--)
+      if (batch[i].accepted < write_start) begin
+        check(i >= first_new && first_new >= 0,
+              $sformatf("slice %0d: last request taken before the write did not use the new word", g));
+        break;
+      end
+    note($sformatf("%0d requests taken before the write used the new word", new_before));
+    ahb_write({16'h0, region_address(g, region)}, standard_region(g, region));
+  endtask
+
   // Registers, error responses, wait states and interrupts
   task automatic run_config_ahb();
     logic [31:0] data;
     logic [31:0] previous_ticks;
     logic [15:0] unmapped[$];
     logic [15:0] read_only[$];
+    logic [15:0] reserved[$];
     int id;
     int last;
     longint write_start;
@@ -2359,7 +2590,7 @@ module plf_tb;
     ahb_write({16'h0, REG_COMMAND}, 32'h0000_0305);
     check_registers("after writes to read-only registers");
 
-    note("illegal sizes and unmapped addresses");
+    note("illegal sizes, unmapped addresses and addresses without a register");
     for (int size = 0; size < 8; size++)
       if (size != 2) begin
         id = ahb_post({16'h0, REG_TIMEOUT}, 1'b1, 32'h1111, 3'(size));
@@ -2374,6 +2605,13 @@ module plf_tb;
       ahb_wait(id);
       id = ahb_post({16'h0, unmapped[i]}, 1'b0, 0);
       ahb_wait(id);
+    end
+    // The address map gives these ranges to the top and the pruner, but no register lies there. Either response
+    // is taken, and a write must change nothing.
+    reserved = '{16'h0078, 16'h007C, 16'hA014, 16'hA018, 16'hA01C};
+    foreach (reserved[i]) begin
+      ahb_write({16'h0, reserved[i]}, 32'hFFFF_FFFF);
+      ahb_read({16'h0, reserved[i]}, data);
     end
     id = ahb_post({16'h0, REG_TIMEOUT}, 1'b1, 32'h2222, 3'd1);
     last = ahb_post({16'h0, REG_TIMEOUT}, 1'b0, 0);
@@ -2437,6 +2675,8 @@ module plf_tb;
     wait_quiet();
     ahb_write({16'h0, region_address(2, 41)}, standard_region(2, 41));
     exact_enabled[2] = 0;
+    region_write_in_stall(1, 40, 32'h1F | (32'd43 << 5));
+    region_write_in_stall(3, 41, 32'h0);
 
     note("group write during lookups");
     for (int i = 0; i < 100; i++)
@@ -2724,14 +2964,18 @@ module plf_tb;
     traffic(1);
     wait_cycles(800);
 
-    // Back up the north answers of the requests in flight while a store is dropped in every cycle
+    // Back up the north answers of the requests in flight while slice 0 allocates and the others drop a store in
+    // every cycle
     mix_refused = 30;
     wait_cycles(20);
     for (int g = 0; g < 4; g++) begin
       rsp_hold[g] = 1;
       req_auto[g] = 0;
       req_queue[g].delete();
-      send_many(g, OP_STORE, 200, 40);
+      if (g == 0)
+        send_many(g, OP_LOAD, 5, 40);
+      else
+        send_many(g, OP_STORE, 200, 40);
     end
     wait_cycles(10);
 
