@@ -177,14 +177,16 @@ Bits         Field      Description
 31:16        ret        Return route of the requester
 37:32        peer       Target peer, written by the slice
 41:38        epoch      Epoch of the target peer, written by the slice
-48:42        index      Table entry, written by the slice (0 for stores and local requests)
+48:42        index      Table entry, written by the slice
 63:49        attr       Attributes, passed through unchanged
 111:64       addr       Address, 48 bits; bits 47:40 (header bits 111:104) are the region
 127:112      size       Size and format, passed through unchanged
 ===========  =========  ==========================================================
 
 The slice overwrites ``peer``, ``epoch`` and ``index`` on the way south. On
-the north pins their values are ignored.
+the north pins their values are ignored. A store is forwarded with the peer
+and epoch and an index of 0. A local request is forwarded with 0 in all three
+fields.
 
 Response header (north, ``pg<g>_rsp_hdr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,6 +294,13 @@ that peer. The entry is freed in the cycle the response passes. Any other
 response is stale: it is dropped and counted in ``STALE_COUNT``. A response
 whose index is beyond the table is stale.
 
+A response is checked in the cycle it leaves the check stage and takes the
+payload read port. That is two cycles after it is accepted on ``xb<g>_rsp`` at
+the earliest, and later when it waits behind an earlier response, behind
+retire errors (which take the read port first) or behind a stalled north
+port. A fence of its peer that reaches the slice while it waits makes it
+stale, and its entry, doomed by the same fence, is retired with status 9.
+
 Each load or atomic therefore gets exactly one answer: its response, an
 immediate error, or a retire error.
 
@@ -325,18 +334,24 @@ hold the tag and the return route. Word 0 also holds the op and address bits
 ==========================================  ======================================================
 Payload read                                Outcome
 ==========================================  ======================================================
-no error, or single-bit errors              Corrected, counted in ``ECC_SINGLE_COUNT``
+no error                                    Sent, not counted
+a single-bit error in one or both words     Corrected and sent, counted once in
+                                            ``ECC_SINGLE_COUNT``
 one word uncorrectable                      Response sent with status 11, tag and route from the
-                                            good word, counted in ``ECC_DOUBLE_COUNT``
-both words uncorrectable                    No response. The entry is held as poisoned,
-                                            ``STATUS.poisoned`` is set and the interrupt raised
+                                            good word, counted in ``ECC_DOUBLE_COUNT``, and also
+                                            in ``ECC_SINGLE_COUNT`` if the other word had a
+                                            single-bit error
+both words uncorrectable                    No response, counted in ``ECC_DOUBLE_COUNT``. The
+                                            entry is held as poisoned, ``STATUS.poisoned`` is
+                                            set and the interrupt raised
 ==========================================  ======================================================
 
 A poisoned entry stays allocated until software frees it through ``POISON``
-or a fabric reset. It never matches a response and does not hold off a
-revive of its peer, because its requester has already lost its answer. For a passed response with status 11 the data field is the
-remote data. For a retire error it is the address, with the bits held in the
-bad word read as zero.
+or a fabric reset. It is never doomed or retired, it never matches a response,
+and it does not hold off a revive of its peer, because its requester has
+already lost its answer. For a passed response with status 11 the data field
+is the remote data. For a retire error it is the address, with the bits held
+in the bad word read as zero.
 
 You can inject errors with ``ECC_INJECT``: the next payload write flips the
 chosen bits of either word, and the register then clears itself.
@@ -355,6 +370,8 @@ Monitoring of ``p`` is enabled by ``MONITOR[p]``.
   heartbeat that reaches the monitor before that tick wins, and the peer stays
   alive. When the heartbeat arrives on the pins within three cycles of that
   tick, either outcome is allowed.
+* The counter of a live peer that is not monitored is cleared at each tick,
+  so it starts from 0 when monitoring is enabled.
 * A live, monitored peer whose home port (``HOME[p]``, a port number from 0 to
   15) has ``link_up`` low becomes pending death. This is a level, not an edge.
 * A write of ``COMMAND`` with fence = 1 makes ``p`` pending death whether it is
@@ -435,20 +452,34 @@ current dead vector, so a reduction opened with no live member closes at
 once. The client may reuse a reduction number after its close, with a new
 generation, and late arrivals of the old generation are dropped.
 
+No arrival is taken while a sweep runs. A sweep takes 64 cycles, plus one for
+each open granted during it, so arrivals wait until the last sweep ends, which
+is at most one sweep after the last decision with ``dead`` = 1 reaches the
+pruner. Each port holds four arrivals, and ``red<g>_arr_ready`` falls when a
+port has four waiting.
+
+An arrival counts for its reduction when it is taken, not when it is
+accepted on ``red<g>_arr``. If the peer of a waiting arrival is fenced before
+the arrival is taken, the sweep finds that member dead and missing and closes
+the reduction as aborted, and the arrival is then dropped as one for a closed
+reduction.
+
 Configuration
 -------------
 
-The registers are 32 bits wide and reached over AHB-Lite. Only word accesses
-(``ahb_hsize`` = 2) to mapped addresses are legal. Any other access gets the
-two-cycle ERROR response and has no effect. Every access takes one wait state
-at the top, because the address phase is registered at the pins. Accesses to
-a partition wait in
-the data phase (``ahb_hreadyout`` low) until the partition answers. A write
-to a region map takes one request slot of its slice: the slice holds
-``pg<g>_req_ready`` low for one cycle, and a request already accepted waits in
-the input stage while the write uses the region map. A write to a group bank
-takes one grant slot of that bank. A request or lookup accepted after the
-write's data phase ends uses the new word.
+The registers are 32 bits wide and reached over AHB-Lite. Only aligned word
+accesses (``ahb_hsize`` = 2) to mapped addresses are legal. Any other access
+gets the two-cycle ERROR response and has no effect. Every access takes one
+wait state at the top, because the address phase is registered at the pins.
+Accesses to a partition wait in the data phase (``ahb_hreadyout`` low) until
+the partition answers. A read or write of a region map takes one request
+slot of its slice. The slice holds ``pg<g>_req_ready`` low for one cycle, and
+the access uses the region map in the next cycle. A request reads the region
+map in the cycle it leaves the input stage, and no request leaves it while the
+access uses the map, so after a write the requests waiting there (at most two)
+use the new word. A write to a group bank takes one grant slot of that bank. A
+request or lookup accepted after the write's data phase ends uses the new
+word.
 
 Address map
 ~~~~~~~~~~~
@@ -456,12 +487,16 @@ Address map
 =====================  ====================================================
 Address (bits 15:0)    Contents
 =====================  ====================================================
-0x0000 to 0x007F       Top registers
+0x0000 to 0x0074       Top registers
 0x4000 + 0x1000 g      Region map of slice ``g``, word ``r`` at ``+ 4r``
-0x4400 + 0x1000 g      Registers of slice ``g``
+0x4400 + 0x1000 g      Registers of slice ``g``, 0x00 to 0x1C
 0x8000 to 0x9FFF       Group words, group ``k`` at ``0x8000 + 8k`` (low half) and ``+ 4`` (high half)
-0xA000 to 0xA01F       Registers of the pruner
+0xA000 to 0xA010       Registers of the pruner
 =====================  ====================================================
+
+Only the registers listed below, the region map words and the group words are
+mapped, so the words between them (0x0078 to 0x3FFC, 0x4420 + 0x1000 g to
+0x4FFC + 0x1000 g, and 0xA014 to 0xFFFC) get the ERROR response.
 
 A group word is written in two steps: a write of the low half is held in a
 staging register, and a write of the high half writes both halves to the bank.
@@ -520,6 +555,14 @@ Offset   Name               Access  Reset   Description
 
 The slice interrupt is ``STATUS[0] | STATUS[2] | STATUS[3]``.
 
+``IN_USE[7:0]`` counts an entry from its allocation until its payload is read
+for its answer, which can be some cycles before the answer leaves on
+``pg<g>_rsp``. A poisoned entry is counted again from the cycle it is found
+poisoned until it is freed, so it is missing from the count only for the three
+cycles of its payload read. ``IN_USE[15:8]`` shows the doomed entries as they
+were two cycles before the state that ``IN_USE[7:0]`` shows. A poisoned entry
+is never doomed, so it is not counted there.
+
 Pruner registers
 ~~~~~~~~~~~~~~~~
 
@@ -556,12 +599,12 @@ Where requests meet
      - Refused
    * - Two revive writes before a decision
      - The later one replaces the earlier
-   * - Response and fence of its peer in the same cycle
+   * - Response and a fence of its peer that reaches the slice before or in the cycle the response is checked
      - The response is stale and the entry is retired
    * - Two responses for one entry
      - The first that passes frees it, the other is stale
    * - Region map write and requests
-     - Requests accepted after the write's data phase use the new word. An earlier request uses the old word, unless it is stalled in the input stage while the write takes the region map
+     - A request that left the input stage before the write uses the old word. The requests waiting in the input stage while the write uses the map (at most two) and every later request use the new word. When the request path does not stall, these are exactly the requests accepted after the cycle in which ``pg<g>_req_ready`` is held low for the write
    * - Group bank write and lookups
      - Lookups accepted after the write's data phase use the new mask
    * - Two lookups to one bank in one cycle
