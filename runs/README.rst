@@ -77,6 +77,17 @@ SRAM views are estimates.
      - 3,559
      - 31.3%
 
+   * - `plf_pruner-route-2 <plf_pruner-route-2.rst>`_
+     - 7b36c98
+     - GDS and views, SIGNOFF PASS
+     - +52.2
+     - 0
+     - +12.5 / +2.3
+     - 0
+     - 0
+     - 3,601
+     - 31.1%
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run
