@@ -88,6 +88,17 @@ SRAM views are estimates.
      - 3,601
      - 31.1%
 
+   * - `plf_pruner-route-3 <plf_pruner-route-3.rst>`_
+     - 61d3edb, changed pruner RTL (not kept)
+     - global routing, stopped
+     - +45.2 (after the tree)
+     - 0
+     - +10.1 / +9.7 (after the tree)
+     - 2,424 to 2,601, not converging
+     - not routed
+     - 3,746
+     - 48.7% (after the tree)
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

@@ -53,6 +53,24 @@ across the die and into the reference domain, which exist in neither signed
 mode. The route gate (``flow/plf/route_gate.tcl``) judges setup with the
 scan controls held off and hold with them free.
 
+The port budgets count from the mean clock arrival at the top's registers,
+and that mean moved from 490 ps to 623 ps between two trials with the same
+tree settings, once the scan chains' lockup latches had joined the tree. With
+a fixed trunk the partitions' flip-flops then ran 50 to 90 ps ahead of the
+mean, and the slices' north response outputs missed hold. The repair script
+now adds delay buffers in front of each partition's leaf buffer until the
+arrival at its clock pin plus the middle of its view's insertion delay comes
+within 12 ps of the mean::
+
+  [INFO FLW-0986] u_pruner: 7 delay buffers, clock pin at 369.9 ps, flip-flops at about 624.9 ps against the top's 623.4 ps.
+  [INFO FLW-0986] u_slice0: 5 delay buffers, clock pin at 391.8 ps, flip-flops at about 632.2 ps against the top's 623.4 ps.
+
+The scan chains left one lockup latch 143 um from the slice scan input it
+feeds, on a half-cycle path in the functional mode (-33.5 ps at global
+route). ``flow/plf/cts_prepare.tcl`` moves every lockup latch that feeds a
+partition next to that pin before the tree is built, and the functional-mode
+setup at global route went to +34.1 ps.
+
 Open: the stock register tree spreads the top's own registers over 150 ps at
-the slow corner, and the AHB and event registers at the ports sit up to
-100 ps after the mean.
+the slow corner (570 to 729 ps in the last trial), and the AHB and event
+registers at the ports sit up to 100 ps from the mean.
