@@ -119,7 +119,7 @@ SIGNOFF_RUNS := signoff-plf_slice signoff-plf_pruner signoff-plf
 SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
   check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf \
   flat-timing trial-timing clock-report \
-  shift-plf_slice shift-plf_pruner shift-plf fourstate
+  shift-plf_slice shift-plf_pruner shift-plf fourstate fourstate-elaborated
 
 signoff_step = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
   echo "signoff: $(1) started"; \
