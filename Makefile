@@ -26,17 +26,18 @@ help:
 
 # Small layout picture of a level's database for the documents
 PLF_PICTURE_STAGE ?= 3_place
+PLF_PICTURE_WIDTH ?= 1000
 picture-%:
 	$(call plf_orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PLF_PICTURE_ODB=$(CURDIR)/build/$*/results/asap7/$*/base/$(PLF_PICTURE_STAGE).odb \
-	  PLF_PICTURE_PNG=$(CURDIR)/doc/images/$*_$(PLF_PICTURE_STAGE).png PLF_PICTURE_WIDTH=1000
+	  PLF_PICTURE_PNG=$(CURDIR)/doc/images/$*_$(PLF_PICTURE_STAGE).png PLF_PICTURE_WIDTH=$(PLF_PICTURE_WIDTH)
 
 # Continuous integration. Each step writes its own log in build/ci and
 # prints its verdict and time. The sign-off groups run beside the slice flow,
 # and a failed step stops no other in its lane, so that every step gives its
 # verdict.
 CI_LOGS := build/ci
-CI_GROUPS := lock,design,bench,mutants
+CI_GROUPS := lock,design,bench,mutants,coverage
 CI_SLICE_PLACED := build/plf_slice/results/asap7/plf_slice/base/3_3_place_gp.odb
 CI_SLICE_LEGAL := build/plf_slice/results/asap7/plf_slice/base/3_place.odb
 CI_PRUNER_NETLIST := build/plf_pruner/results/asap7/plf_pruner/base/1_2_yosys.v

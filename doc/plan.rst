@@ -183,40 +183,39 @@ Floorplan
 Cell area
 ~~~~~~~~~
 
-The cores are sized from the cell estimates and a mean cell area. The first
-synthesis of ``plf_pruner`` maps 21,133 standard cells into 2,829 um², a mean
-of 0.134 um², and this mean is used for the slice and the top until their own
-synthesis. A hand mix from the kit's LEF (``asap7sc7p5t_28_R_1x_220121a``) of
-20% ``DFFHQNx1``, 20% ``INVx1``, 20% ``NAND2xp33``, 10% each of ``NOR2xp33``,
-``AOI21xp33`` and ``AOI22xp33``, and 5% each of ``OAI21xp33`` and ``XOR2xp5``
-averages only 0.111 um², because synthesis maps to stronger and wider gates.
-With that lower figure the slices would fit 50 um cores and the outline would
-stay at the first planned 580 x 95 um.
-
 Utilization counts standard cells without tap, fill and decap, plus macro
-area, over the partition core, on the final database. Scan flops
-(``SDFHx1`` is 0.365 um², 25% larger than ``DFFHQNx1``) and the growth through
-clock tree and repair add 15 to 30% to the synthesized cell area. Each core
-is therefore sized for the upper figure, and re-derived at RTL freeze from the
-scan netlist and the growth measured on the first routed run.
+area, over the partition core, on the final database. The cores were first
+sized from the synthesized cell area with 15 to 30% of growth for scan flops
+(``SDFHx1`` is 0.365 um², 25% larger than ``DFFHQNx1``), the clock tree and
+repair. The first routed runs measured the growth, and the table gives the
+cores that the specification's targets then imply (DR-10).
 
-=================================  ======================  ======================
-Figure                             Slice                   Pruner
-=================================  ======================  ======================
-Synthesized cell area              19,000 x 0.134 = 2,546  2,829 (first synthesis)
-With 15 to 30% growth              2,928 to 3,310          3,253 to 3,677
-Macros                             351.1 + 2 x 280.9       8 x 361.2 + 2 x 234.1
-                                   = 912.9                 = 3,357.4
-Utilization target                 54%                     48%
-Core needed                        7,113 to 7,820          13,772 to 14,656
-Core planned (um)                  138.2 x 56.7 = 7,838    450.5 x 32.4 = 14,597
-Utilization planned                49.0 to 53.9%           45.3 to 48.2%
-=================================  ======================  ======================
+=================================  =============================  ==============================
+Figure                             Slice                          Pruner
+=================================  =============================  ==============================
+Synthesized cells                  21,922 (96 entries)            21,133
+Final cells, cell area             24,202, 3,698.2 um²            24,427, 3,600.6 um²
+Macros                             912.9 um²                      3,357.4 um²
+Core built                         138.24 x 65.34 um              450.52 x 49.68 um
+Utilization measured               51.0%                          31.1%
+Utilization target                 54%                            48%
+Core for the target                138.24 x 61.02 um (8,435 um²)  450.52 x 32.18 um (14,496 um²)
+=================================  =============================  ==============================
 
-Areas are in um². The slice keeps a width that lets the pruner reach under
-slice 0, and its height follows from the area (210 rows). The pruner strip is
-120 rows (32.4 um) tall, just above its 31 um minimum, so that it is as long
-as its area allows.
+The figures are from runs plf_slice-route-1 and plf_pruner-route-2.
+
+The slice keeps its width, the slices' pitch along the row, and takes its
+height from the area. Its north core edge lies on a multiple of both the row
+height and the M4 pitch (2.16 um), so that the macros stand flush with it
+with their pins on track. The nearest such core to 54% is 61.02 um tall
+(54.7%), which makes the slice die 140.4 x 64.26 um instead of the 140.4 x
+68.58 um built.
+
+The pruner at its target is a strip 32.4 um tall (120 rows). That strip did
+not route: the crossbar's buses and the banks' read data run along the strip
+and use the horizontal layers alone, whose tracks follow the strip's height
+(runs plf_pruner-route-1 and plf_pruner-route-3). The pruner is therefore
+built 52.92 um tall, at 31.1%, and the miss is listed in ``signoff/pending``.
 
 Outline and partitions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +448,16 @@ rollback point before the first round.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. At freeze ``ENTRIES`` is fixed, the
-cores and the outline are re-derived from the scan netlist and the growth
-measured on the first routed run, the outline joins the targets, and coverage
-joins the checks run on every landing.
+The RTL is frozen as it stands at commit 8c3af53 (``rtl/`` unchanged since
+commit 0096584, ``ENTRIES`` = 96). From here on an RTL change needs a reason
+from a report, a review or a failing test, and it gets the same review as the
+plan. Coverage (90% of lines and branches) is now among the checks that CI
+runs on every landing.
+
+The first routed runs call for one more RTL change, which is not made: a
+pruner whose crossbar and masks fit the 48% strip. The lanes tried in run
+plf_pruner-route-3 cut the buses along the strip by a third but did not
+route, so the pruner stays as it is until a design that routes is found.
+
+The outline that the final utilizations imply is given under Floorplan, and
+it joins the targets with this freeze.

@@ -99,6 +99,17 @@ SRAM views are estimates.
      - 3,746
      - 48.7% (after the tree)
 
+   * - `plf_slice-route-1 <plf_slice-route-1.rst>`_
+     - 7b36c98
+     - GDS and views, SIGNOFF FAIL (clock slew at TT)
+     - +7.5
+     - 0
+     - +17.2 / +3.8
+     - 0
+     - 0
+     - 3,698
+     - 51.0%
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

@@ -10,50 +10,57 @@ the dead peers removed. The unit is built in ASAP7 and closed at 1.0 GHz at
 the slow corner (SS, 0.63 V, 100 C), and a second revision at 1.04 GHz is to
 be made from the frozen base by timing ECO rounds.
 
-![Placed top level: four slices in a row, the channel, the top logic region at the south-west corner and the pruner strip](doc/images/plf_3_place.png)
+![Routed pruner partition: eight group banks along the north edge, the two mask register files, and the crossbar's buses along the strip](doc/images/plf_pruner_6_final.png)
 
-The picture is the placed top level of run `plf-place-1` (the partitions
-drawn as blocks). It is made by `make picture-plf`.
+The picture is the routed pruner of run `plf_pruner-route-2`, made by
+`make picture-plf_pruner PLF_PICTURE_STAGE=6_final`.
 
 ## Status
 
-This repository holds the trial netlist: the specification, the protocol
-models, the full RTL and testbench, the constraints, and each of the three
-levels synthesized and placed on its designed floorplan at 1.0 GHz. Nothing is
-routed or signed off yet. Only `SIGNOFF PASS` from the `signoff` command is
-sign-off, and no level has it.
+The RTL is frozen (see `doc/plan.rst`, RTL freeze). Both partitions are
+routed to GDS with their abstract views. The pruner has `SIGNOFF PASS` at
+1.0 GHz (run `plf_pruner-route-2`). The slice passes every check but one:
+three clock pins over the slew limit at the typical corner (run
+`plf_slice-route-1`), to be fixed by an ECO on its routed database. The top
+has been routed in a trial (run `plf-route-1`) but has no final database, so
+it is not signed off and neither is the unit. Only `SIGNOFF PASS` from the
+`signoff` command is sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | every level placed at 1.0 ns | |
+| Clock | 1.0 GHz at SS | pruner +52.2 ps, slice +7.5 ps setup; hold +2.3 and +3.8 ps at FF | `plf_pruner-route-2`, `plf_slice-route-1` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
 | Fence decision to every partition | 4 cycles | 4 register stages in the RTL, not observed at the pins by the bench | |
 | Slice cells (synthesis, 96 entries) | about 19,000 | 21,922 | `plf_slice-place-2` |
-| Pruner cells (synthesis) | about 21,000 | 21,143 | `plf_pruner-place-1` |
+| Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
-| Placed setup slack, slice | -50 ps or better | +82.9 ps | `plf_slice-place-2` |
-| Placed setup slack, pruner | -50 ps or better | +48.8 ps | `plf_pruner-place-1` |
-| Placed setup slack, top | -50 ps or better | +45.4 ps | `plf-place-1` |
-| SLVT share at placement | at most 28% (24% in the base) | 0%, 0%, 0.3% (slice, pruner, top) | the three placements |
-| Utilization, slice and pruner | 54% and 48% on the final database | not routed yet (38.5% and 45.4% placed) | `plf_slice-place-2`, `plf_pruner-place-1` |
-| Outline | about 6:1 | 580.6 x 133.9 um, 4.3:1 | `plf-place-1` |
-| Static IR drop | 3% in all | not measured yet | |
+| Utilization, slice and pruner | 54% and 48% | 51.0% and 31.1% | own check on the final databases |
+| Channels | at most 12 um | 6.0 um between slices, 11.9 um under the row (top trial) | `plf-route-1` |
+| SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner | own check on the final databases |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top not measured | signoff `ir` |
+| Outline | about 6:1 | 580.6 x 141.2 um, 4.1:1 | `plf-route-1` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
+| Trial timing at 0.9615 ns | count failing endpoints | slice 1 (-31.0 ps), pruner 0 (+23.5 ps), top not timed | `trial-0.9615-1` |
 | ECO revision | 1.04 GHz, at most 4% of instances changed | not started | |
 
-The bench figures are from commit 193d2a5, and each run record names the
-commit of its run. Timing rests on the kit's typical-only SRAM
-views, so every slack is an estimate.
+Timing rests on the kit's typical-only SRAM views, so every slack, power and
+drop figure is an estimate. The figures come from the runs named in the
+table, each at the commit its record gives, and the README is at the commit
+that carries it.
 
 ## What you need
 
-- `signoff` (the sign-off command on the machine); the project's sign-off
-  configurations are in `signoff/`.
+- `signoff` (the sign-off command on the machine). It is the project's
+  sign-off, and only `SIGNOFF PASS` counts as signed off. The configurations
+  are in `signoff/`, and what is not met yet stands in `signoff/pending`.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with the ASAP7 platform, OpenROAD,
   Yosys (with `read_slang`) and Verilator 5.
+- Icarus Verilog for the four-state simulation, and Python 3 for the scan
+  chain trace.
 - `rumur` (Debian package) and a C compiler for `make model`.
-- Icarus Verilog for the four-state check.
 
 ## How to use it
 
@@ -62,12 +69,18 @@ views, so every slack is an estimate.
 | `make ci` | the test command, which `.ci/run` calls: the checks that CI runs (below) |
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make model` | the two Murphi protocol models and their failing variants |
-| `make place-plf_slice`, `place-plf_pruner`, `place-plf` | synthesis through placement of one level |
+| `make place-LEVEL` | synthesis through placement of one level (`plf_slice`, `plf_pruner`, `plf`) |
+| `make views-plf_slice`, `views-plf_pruner` | a partition to GDS, with its LEF, netlist, SPEF and one Liberty view a corner in `build/LEVEL/views` |
+| `make final-plf` | the top to GDS, with the partitions as hardened blocks |
+| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; it takes hours and runs outside CI |
+| `make checks`, `make shift`, `make flat-timing trial-timing clock-report` | the project's own checks on the final databases |
 
-CI runs `signoff run --only lock,design,bench,mutants` on the top, the slice
-flow through global placement with its constraint and supply checks,
-`signoff run --early` on every level, and the floorplan and scan check on the
-placed slice.
+A flow stage is made again when the content of its inputs changes
+(`scripts/stage_stamps.sh`), so a fresh checkout keeps a build folder's
+results. CI runs `signoff run --only lock,design,bench,mutants,coverage` on the
+top, the slice flow through global placement with its constraint and supply
+checks, `signoff run --early` on every level, and the floorplan and scan
+check on the placed slice.
 
 ## Documents
 
@@ -77,40 +90,50 @@ placed slice.
 - `doc/design_review.rst`: the review table of the plan
 - `doc/model_check.rst`: the protocol models and what they found
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the table of runs and a record of each run that decided something
-- `tb/README.rst`: the testbench runs
+- `runs/`: the table of runs, a record of each run that decided something,
+  and `runs/signoff.csv` with the figures of the signed-off levels
+- `tb/README.rst`, `tb/scan/README.rst`: the testbench runs and the scan
+  shift simulation
 
 ## Status of the work
 
-Closed: the interface specification, the two protocol models, the RTL of
-every unit at full size, the reference model and the twelve-run testbench
-(all pass, both rates at 4.00), the constraints of each level, and synthesis
-and placement of each level on its floorplan at 1.0 ns with positive setup
-slack. CI passes.
+Closed:
+
+- The interface specification, the two protocol models, the RTL of every
+  unit, the reference model and the twelve-run testbench (all pass, both
+  rates at 4.00, 100% of lines and branches at every level).
+- The pruner, signed off at 1.0 GHz on its 52.92 um strip.
+- The project's own checks: the scan shift simulation (every chain of the
+  routed pruner, and the top's chains in a trial), the four-state simulation
+  of the top, flat timing across the hierarchy, the trial timing at 0.9615
+  ns, the clock arrival report, and the utilization, channel and SLVT checks.
+  Each was seen to fail on a bad input (`tests/cases/`).
+- RTL freeze.
 
 Open, each with its reason:
 
-- Nothing is routed or signed off. Clock trees, routing, GDS, the partitions'
-  views and full `signoff run` at each level come next; the clock tree and
-  routing hooks are in `flow/common/` but have not yet run to a final
-  database.
-- The slice is 15% over its estimate at the smallest accepted table, and the
-  top's own logic 68% over its estimate (`signoff/pending`). The locked
-  planned sizes are twice the requirements' estimates, which hides the top's
-  miss from the size check (`signoff/pending`, `lock_cells`).
-- The outline of `plf-place-1` is 4.3:1, not about 6:1. The slice core has
-  since been re-derived for 96 entries (65.3 um tall), and the top has not
-  been placed again with it.
-- Lookup port 0 and arrival port 0 have only 13.5 um of the pruner strip
-  under slice 0, which crowds global routing there (run `plf-place-1`).
-- Five mutants survive the bench, inside the bars: a 16-bit liveness counter
-  at saturation, a bit of the decision arbiter's round-robin mask, the epoch
-  of one peer in the sequencer, a bit of a slice's doomed-entry count and the
-  reset of a slice's error queue. Each needs a sharper test.
-- The region-map write that meets a request held in the skid buffer under
-  back-pressure is fixed in the RTL but has no directed bench test yet.
-- The scan chains are stitched in the partitions only. The top's chains,
-  lockup latches, the shift simulation, the four-state simulation, flat
-  timing, coverage and the project's SLVT, channel and clock scripts are not
-  written yet.
-- RTL freeze is not declared.
+- The top has no final routed database. Its first detailed routing (run
+  `plf-route-1`, on a slice view from the clock-tree stage) was stopped at
+  464 markers when the partitions' final views arrived, and its final run on
+  those views had not finished at this commit. So the top has no `signoff
+  run`, no GDS, and no flat timing or shift simulation on a routed top.
+- The slice fails `clocks` on three clock pins (87 ps against 60 ps at the
+  typical corner). One leaf buffer of a gated clock drives flops over 98 um,
+  and a second leaf buffer is to be added by ECO on the routed database.
+- Utilization misses: slice 51.0% against 54%, pruner 31.1% against 48%. The
+  pruner's 48% strip did not route, with the present crossbar or with a
+  narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
+- The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
+  at 54% is 61 um tall and the pruner strip that routes is 52.92 um tall.
+- The slice kept only 7.5 ps of its 40 ps setup margin through detailed
+  routing, and one endpoint fails at 0.9615 ns.
+- Sizes over the estimates: slice 21,922 cells at the smallest accepted
+  table, top 20,132 against 12,000 (`signoff/pending`).
+- Two mutants of the default draw survive, and three of the draw with
+  `--seed 3`, each unreachable from the pins, too long for a short run, or
+  visible only as an order that the specification leaves free
+  (`tb/README.rst`). The bench accepts either answer
+  on an unmapped address, where the specification now requires ERROR.
+- `flow/common/cts_scan_order.tcl` sorts its serpentine keys as text, so its
+  order is not the serpentine that its comment describes. It is left as it is
+  until the partitions are rebuilt.
