@@ -11,19 +11,41 @@ endif
 .PHONY: synth-plf floorplan-plf place-plf report-place-plf
 
 synth-plf:
-	$(call plf_orfs,plf,synth) synth
+	$(call plf_stamped,plf,synth)
 
 floorplan-plf: synth-plf
-	$(call plf_orfs,plf) floorplan
+	$(call plf_stamped,plf,floorplan)
 	$(call plf_report,plf,2_floorplan)
 
 place-plf: floorplan-plf
-	$(call plf_orfs,plf) place
+	$(call plf_stamped,plf,place)
 	$(call plf_report,plf,3_place)
 	$(MAKE) --no-print-directory -f $(PLF_TOP_ROOT)/flow/top.mk check-floorplan-plf PLF_CHECK_STAGE=3_place
 
 report-place-plf:
 	$(call plf_report,plf,3_place)
+
+# Clock tree, routing and the layout with the partitions merged, each
+# stage made again when the content of its inputs changes
+.PHONY: cts-plf route-plf final-plf
+
+cts-plf:
+	$(call plf_stamped,plf,cts)
+	$(call plf_report_stale,plf,4_cts)
+
+route-plf: cts-plf
+	$(call plf_stamped,plf,route)
+
+final-plf: route-plf
+	$(call plf_stamped,plf,finish)
+	$(call plf_report_stale,plf,6_final)
+
+# Bump map of the sign-off drop analysis, read from the top's M9 straps
+.PHONY: bumps-plf
+
+bumps-plf:
+	$(call plf_orfs,plf) run RUN_SCRIPT=$(PLF_TOP_ROOT)/flow/plf/bumps.tcl RUN_LOG_NAME_STEM=6_bumps \
+	  PLF_BUMPS_ODB=$(call plf_results,plf)/6_final.odb PLF_BUMPS_TOML=$(PLF_TOP_ROOT)/signoff/plf_bumps.toml
 
 # Check a database of any level against the floorplan and scan targets
 PLF_CHECK_STAGE ?= 3_place

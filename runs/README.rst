@@ -110,6 +110,39 @@ SRAM views are estimates.
      - 3,698
      - 51.0%
 
+   * - `plf-cts-1 <plf-cts-1.rst>`_
+     - 3c89f76 with the top's hooks (trial views)
+     - clock tree
+     - -36.6 (flow mode)
+     - -800
+     - +17.2 / +10.0
+     - not routed
+     - not routed
+     - see record
+     - see record
+
+   * - `plf-grt-1 <plf-grt-1.rst>`_
+     - 3c89f76 with the top's hooks (trial views)
+     - global routing, did not converge
+     - see record
+     - see record
+     - see record
+     - 478, then 216, then 0
+     - not routed
+     - see record
+     - see record
+
+   * - `plf-route-1 <plf-route-1.rst>`_
+     - 3c89f76 with the top's hooks (trial views)
+     - detailed routing, stopped after pass 6
+     - +34.1
+     - 0
+     - +17.0 / +10.0
+     - 0
+     - 464 router markers, still falling
+     - 3,523
+     - see record
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

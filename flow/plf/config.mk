@@ -14,37 +14,52 @@ export VERILOG_FILES = $(PLF_ROOT)/rtl/plf_pkg.sv \
   $(sort $(wildcard $(PLF_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PLF_ROOT)/constraints/plf.sdc
 
-# Partition views: abstract LEF and one Liberty view a corner, each written
-# in a session of its own
-export PLF_SLICE_VIEWS ?= $(PLF_ROOT)/build/plf_slice/results/asap7/plf_slice/base
-export PLF_PRUNER_VIEWS ?= $(PLF_ROOT)/build/plf_pruner/results/asap7/plf_pruner/base
+# Partition views: abstract LEF, layout and one Liberty view a corner, each
+# written in a session of its own
+export PLF_SLICE_VIEWS ?= $(PLF_ROOT)/build/plf_slice/views
+export PLF_PRUNER_VIEWS ?= $(PLF_ROOT)/build/plf_pruner/views
 export ADDITIONAL_LEFS = $(PLF_SLICE_VIEWS)/plf_slice.lef $(PLF_PRUNER_VIEWS)/plf_pruner.lef
 export ADDITIONAL_LIBS = $(PLF_SLICE_VIEWS)/plf_slice_slow.lib $(PLF_PRUNER_VIEWS)/plf_pruner_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(PLF_SLICE_VIEWS)/plf_slice_fast.lib $(PLF_PRUNER_VIEWS)/plf_pruner_fast.lib
+export ADDITIONAL_GDS = $(PLF_SLICE_VIEWS)/plf_slice.gds $(PLF_PRUNER_VIEWS)/plf_pruner.gds
 
 # Floorplan. The outline is derived from the partitions' sizes before the
 # floorplan is made, and the partitions are placed by script. The pins are
 # placed once the grid is built, so that M7 pins keep clear of its straps.
-# The chains are stitched later, through the partitions.
+# The chains are stitched after global placement, through the partitions.
 export PRE_FLOORPLAN_TCL = $(PLF_LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/partitions.tcl
 export PDN_TCL = $(PLF_LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(PLF_LEVEL_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL =
+export POST_GLOBAL_PLACE_TCL = $(PLF_LEVEL_DIR)/scan_chains.tcl
 
 # Sizes in um: the channels between slices and under the slice row. Rows:
 # those kept free along the north and south edges for the port buffers, and
 # those that hold each partition's own registers in the channel.
+#
+# Every net between the top region and the rest of the block passes the
+# channel where it runs between slice 0 and the pruner's west end, 13.4 um
+# long. At 10 um the channel overflowed there in global routing, so it takes
+# 11.8 um, which rounds up to whole rows just under the 12 um limit. Under the
+# pruner the south rows also carry every jog between a port, its buffer and
+# the partition pin. With 6 rows (1.62 um) global routing overflowed along
+# the pruner's west end, where lookup port 0, arrival port 0 and the crossbar
+# pins of slice 0 meet.
 export PLF_SLICE_CHANNEL = 6.0
-export PLF_SPINE_CHANNEL = 10.0
-export PLF_PORT_ROWS = 6
+export PLF_SPINE_CHANNEL = 11.8
+export PLF_PORT_ROWS = 12
 export PLF_REGISTER_ROWS = 4
 
 # Routing layers
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PLF_LEVEL_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PLF_LEVEL_DIR)/route_gate.tcl
+
+# The detailed router is held to M7 by name, because without a top layer it
+# took M8 for 40 um of signal wire in a trial, where the top has only supply.
+export DETAILED_ROUTE_ARGS = -top_routing_layer M7 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 # Placement. The registers that serve one partition are held in the channel
 # next to it before the first placement. The placer's congestion estimate
@@ -54,3 +69,20 @@ export FASTROUTE_TCL = $(PLF_LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PLF_LEVEL_DIR)/regions.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree. The partitions' clock pins leave the clock net before the tree
+# is built, because the tree builder balances their insertion delay with long
+# strings of delay buffers (2.5 ns of them in a trial). The repair script then
+# feeds them through a buffered trunk in the channel, whose long nets take a
+# rule of double width and spacing.
+export PRE_CTS_TCL = $(PLF_LEVEL_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
+
+# Final report. The drop estimate gives each partition its estimated power,
+# 3 mW for each SRAM included, and feeds the grid from bumps on M9. The bump
+# map is the one that signoff/plf_bumps.toml gives the sign-off.
+export POST_FINAL_REPORT_TCL = $(PLF_LEVEL_DIR)/final_report.tcl
+export PLF_SLICE_POWER = 0.035
+export PLF_PRUNER_POWER = 0.060
+export PLF_BUMP_PITCH = 43.2
+export PLF_BUMP_SIZE = 16.0
