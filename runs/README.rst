@@ -111,7 +111,7 @@ SRAM views are estimates.
      - 51.0%
 
    * - `plf-cts-1 <plf-cts-1.rst>`_
-     - 3c89f76 with the top's hooks (trial views)
+     - 213ad56 hooks, trial partition views
      - clock tree
      - -36.6 (flow mode)
      - -800
@@ -122,7 +122,7 @@ SRAM views are estimates.
      - see record
 
    * - `plf-grt-1 <plf-grt-1.rst>`_
-     - 3c89f76 with the top's hooks (trial views)
+     - 213ad56 hooks, trial partition views
      - global routing, did not converge
      - see record
      - see record
@@ -133,7 +133,7 @@ SRAM views are estimates.
      - see record
 
    * - `plf-route-1 <plf-route-1.rst>`_
-     - 3c89f76 with the top's hooks (trial views)
+     - 213ad56 hooks, trial partition views
      - detailed routing, stopped after pass 6
      - +34.1
      - 0
