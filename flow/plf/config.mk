@@ -57,9 +57,9 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PLF_LEVEL_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PLF_LEVEL_DIR)/route_gate.tcl
 
-# The detailed router is held to M7 by name, because without a top layer it
-# took M8 for 40 um of signal wire in a trial, where the top has only supply.
-export DETAILED_ROUTE_ARGS = -top_routing_layer M7 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+# The detailed router is held to M7 before it starts, because it took M8 for
+# 40 um of signal wire in a trial, where the top has only supply.
+export PRE_DETAIL_ROUTE_TCL = $(PLF_LEVEL_DIR)/detail_route_layers.tcl
 
 # Placement. The registers that serve one partition are held in the channel
 # next to it before the first placement. The placer's congestion estimate
