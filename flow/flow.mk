@@ -47,19 +47,37 @@ plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
 
 PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 
+# Clock leaf ECO on a routed partition, in a flow variant of its own. It
+# reads the final database of the base variant, writes the variant's
+# 6_1_fill.odb, and the flow's final report and GDS steps then run on it.
+# The slice needs it, because one of its gated clocks has leaves that span
+# its width.
+PLF_FINAL_VARIANT_plf_slice = eco
+PLF_FINAL_VARIANT_plf_pruner = base
+PLF_ECO_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/eco_clock_leaves.tcl
+plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_VARIANT_$(1))
+
+plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
+  cp $(call plf_results,$(1))/6_1_fill.sdc $(call plf_final_results,$(1))/6_1_fill.sdc && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
+    PLF_ECO_SOURCE=$(call plf_results,$(1))/6_final.odb PLF_ECO_LEAF_SPAN=60 \
+    PLF_ECO_LEAF_BUFFER=BUFx12_ASAP7_75t_L && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-6_report && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=eco gds
+
 # Write the abstract views, each in a session of its own, and copy them with
 # the layout and netlist to the level's views folder
 plf_write_views = \
-  $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_lef \
-    PLF_VIEW=lef PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_FINAL_VARIANT_$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) \
+    RUN_LOG_NAME_STEM=7_views_lef PLF_VIEW=lef PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
   for corner in slow typ fast; do \
-    $(call plf_orfs,$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_views_$$corner \
-      PLF_VIEW=$$corner CORNERS=$$corner SIGNOFF_MODE=func PLF_SDC_NO_DRIVERS=1 \
-      PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
+    $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_FINAL_VARIANT_$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) \
+      RUN_LOG_NAME_STEM=7_views_$$corner PLF_VIEW=$$corner CORNERS=$$corner SIGNOFF_MODE=func \
+      PLF_SDC_NO_DRIVERS=1 PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
   done; \
-  cp $(call plf_results,$(1))/6_final.gds $(call plf_views,$(1))/$(1).gds; \
-  cp $(call plf_results,$(1))/6_final.v $(call plf_views,$(1))/$(1).v; \
-  cp $(call plf_results,$(1))/6_final.spef $(call plf_views,$(1))/$(1).spef
+  cp $(call plf_final_results,$(1))/6_final.gds $(call plf_views,$(1))/$(1).gds; \
+  cp $(call plf_final_results,$(1))/6_final.v $(call plf_views,$(1))/$(1).v; \
+  cp $(call plf_final_results,$(1))/6_final.spef $(call plf_views,$(1))/$(1).spef
 
 define plf_partition_targets
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) report-place-$(1) ci-place-$(1)
@@ -103,6 +121,7 @@ views-$(1): final-$(1)
 	if [ -e $(call plf_views,$(1))/$(1)_fast.lib ]; then \
 	  echo "Views of $(1) are up to date"; \
 	else \
+	  $(if $(filter eco,$(PLF_FINAL_VARIANT_$(1))),$$(call plf_eco,$(1)) || exit 1;) \
 	  $$(call plf_write_views,$(1)); \
 	fi
 	$(plf_stamps) record $(1)

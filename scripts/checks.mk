@@ -5,7 +5,7 @@ CHECKS_STAGE ?= 6_final
 CHECKS_THREADS ?= 4
 
 # A level's database, or the one named by CHECKS_ODB for a single check
-checks_odb = $(or $(CHECKS_ODB),build/$(1)/results/asap7/$(1)/base/$(CHECKS_STAGE).odb)
+checks_odb = $(or $(CHECKS_ODB),build/$(1)/results/asap7/$(1)/$(or $(PLF_FINAL_VARIANT_$(1)),base)/$(CHECKS_STAGE).odb)
 checks_openroad = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 
 include tb/fourstate/fourstate.mk

@@ -15,6 +15,7 @@ action=${1:?restore or record}
 level=${2:?level}
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$root/build/$level/results/asap7/$level/base
+eco=$root/build/$level/results/asap7/$level/eco
 views=$root/build/$level/views
 stamps=$root/build/$level/stamps
 stages=(1 2 3 4 5 6 7)
@@ -38,7 +39,7 @@ inputs() {
     4) ls "$root"/flow/common/cts_*.tcl ;;
     5) echo "$root/flow/common/route_gate.tcl" ;;
     6) echo "$root/flow/common/route_report.tcl" ;;
-    7) echo "$root/flow/common/views.tcl" ;;
+    7) echo "$root/flow/common/eco_clock_leaves.tcl" "$root/flow/common/views.tcl" ;;
   esac
 }
 
@@ -58,6 +59,7 @@ last_result() {
 # List a stage's results in the order in which the flow writes them
 stage_files() {
   if [ "$1" = 7 ]; then
+    [ -d "$eco" ] && find "$eco" -maxdepth 1 -type f | sort
     [ -d "$views" ] && find "$views" -maxdepth 1 -type f | sort
   else
     [ -d "$results" ] && find "$results" -maxdepth 1 -type f -name "$1_*" | sort

@@ -56,12 +56,13 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# Netlist, routed database and layout from the level's flow
+# Netlist from synthesis, and the routed database and layout after the clock
+# leaf ECO of the flow
 
 [files]
 synth = "build/plf_slice/results/asap7/plf_slice/base/1_2_yosys.v"
-odb = "build/plf_slice/results/asap7/plf_slice/base/6_final.odb"
-gds = "build/plf_slice/results/asap7/plf_slice/base/6_final.gds"
+odb = "build/plf_slice/results/asap7/plf_slice/eco/6_final.odb"
+gds = "build/plf_slice/results/asap7/plf_slice/eco/6_final.gds"
 
 # Scan, swapped in after synthesis
 
