@@ -143,6 +143,17 @@ SRAM views are estimates.
      - 3,523
      - see record
 
+   * - `plf_slice-eco-1 <plf_slice-eco-1.rst>`_
+     - 60e8e6d
+     - ECO detailed routing, running at this record
+     - not timed
+     - not timed
+     - not timed
+     - \-
+     - 5,026 after the first pass
+     - see record
+     - see record
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

@@ -21,7 +21,8 @@ The RTL is frozen (see `doc/plan.rst`, RTL freeze). Both partitions are
 routed to GDS with their abstract views. The pruner has `SIGNOFF PASS` at
 1.0 GHz (run `plf_pruner-route-2`). The slice passes every check but one:
 three clock pins over the slew limit at the typical corner (run
-`plf_slice-route-1`), to be fixed by an ECO on its routed database. The top
+`plf_slice-route-1`); the ECO that fixes them is in the flow, and its first
+run had not finished at this commit (run `plf_slice-eco-1`). The top
 has been routed in a trial (run `plf-route-1`) but has no final database, so
 it is not signed off and neither is the unit. Only `SIGNOFF PASS` from the
 `signoff` command is sign-off.
@@ -114,12 +115,17 @@ Open, each with its reason:
 
 - The top has no final routed database. Its first detailed routing (run
   `plf-route-1`, on a slice view from the clock-tree stage) was stopped at
-  464 markers when the partitions' final views arrived, and its final run on
-  those views had not finished at this commit. So the top has no `signoff
+  464 markers when the partitions' final views arrived. Its run on those
+  views stopped at the start of detailed routing, because this OpenROAD
+  refuses `-top_routing_layer`; the layers are now set in a hook, and the
+  run started again from synthesis was in detailed routing at this commit. So the top has no `signoff
   run`, no GDS, and no flat timing or shift simulation on a routed top.
 - The slice fails `clocks` on three clock pins (87 ps against 60 ps at the
-  typical corner). One leaf buffer of a gated clock drives flops over 98 um,
-  and a second leaf buffer is to be added by ECO on the routed database.
+  typical corner). One leaf buffer of a gated clock drives flops over 98 um.
+  The clock leaf ECO that adds a second leaf buffer is in the flow
+  (`flow/common/eco_clock_leaves.tcl`, a flow variant that `make
+  views-plf_slice` runs), but its first run had not finished routing at this
+  commit (run `plf_slice-eco-1`), so the slice is not signed off.
 - Utilization misses: slice 51.0% against 54%, pruner 31.1% against 48%. The
   pruner's 48% strip did not route, with the present crossbar or with a
   narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
