@@ -154,6 +154,17 @@ SRAM views are estimates.
      - see record
      - see record
 
+   * - `plf-route-2 <plf-route-2.rst>`_
+     - 005169b
+     - detailed routing, stopped in its second pass
+     - +41.2 (global route)
+     - 0
+     - +13.9 / +10.0 (global route)
+     - 0
+     - 4,317 markers when stopped
+     - see record
+     - \-
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

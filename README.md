@@ -23,8 +23,8 @@ routed to GDS with their abstract views. The pruner has `SIGNOFF PASS` at
 three clock pins over the slew limit at the typical corner (run
 `plf_slice-route-1`); the ECO that fixes them is in the flow, and its first
 run had not finished at this commit (run `plf_slice-eco-1`). The top
-has been routed in a trial (run `plf-route-1`) but has no final database, so
-it is not signed off and neither is the unit. Only `SIGNOFF PASS` from the
+is globally routed on the final views (run `plf-route-2`) but not yet routed
+in detail, so it is not signed off and neither is the unit. Only `SIGNOFF PASS` from the
 `signoff` command is sign-off.
 
 | Target | Specification | Measured | Run |
@@ -117,8 +117,10 @@ Open, each with its reason:
   `plf-route-1`, on a slice view from the clock-tree stage) was stopped at
   464 markers when the partitions' final views arrived. Its run on those
   views stopped at the start of detailed routing, because this OpenROAD
-  refuses `-top_routing_layer`; the layers are now set in a hook, and the
-  run started again from synthesis was in detailed routing at this commit. So the top has no `signoff
+  refuses `-top_routing_layer`; the layers are now set in a hook. The run
+  started again from synthesis reached global routing with no overflow and
+  +41.2 ps of functional setup (run `plf-route-2`), and was stopped in
+  detailed routing, which could not end within the working session. So the top has no `signoff
   run`, no GDS, and no flat timing or shift simulation on a routed top.
 - The slice fails `clocks` on three clock pins (87 ps against 60 ps at the
   typical corner). One leaf buffer of a gated clock drives flops over 98 um.
