@@ -48,8 +48,9 @@ plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
 PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 
 # Clock leaf ECO on a routed partition, in a flow variant of its own. It
-# reads the final database of the base variant, writes the variant's
-# 6_1_fill.odb, and the flow's final report and GDS steps then run on it.
+# reads the routed database of the base variant before fill, writes the
+# variant's 6_1_fill.odb, and the flow's final report and GDS steps then run
+# on it.
 # The slice needs it, because one of its gated clocks has leaves that span
 # its width.
 PLF_FINAL_VARIANT_plf_slice = eco
@@ -60,7 +61,7 @@ plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_V
 plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
   cp $(call plf_results,$(1))/6_1_fill.sdc $(call plf_final_results,$(1))/6_1_fill.sdc && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
-    PLF_ECO_SOURCE=$(call plf_results,$(1))/6_final.odb PLF_ECO_LEAF_SPAN=60 \
+    PLF_ECO_SOURCE=$(call plf_results,$(1))/5_2_route.odb PLF_ECO_LEAF_SPAN=60 \
     PLF_ECO_LEAF_BUFFER=BUFx12_ASAP7_75t_L && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-6_report && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco gds
