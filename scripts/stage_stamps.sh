@@ -25,7 +25,7 @@ inputs() {
   case $1 in
     1)
       ls "$root"/rtl/*.sv "$root"/rtl/*/*.sv
-      echo "$root/flow/common.mk" "$root/flow/flow.mk" "$root/flow/$level/config.mk"
+      echo "$root/flow/common.mk" "$root/flow/$level/config.mk"
       echo "$root/constraints/$level.sdc" "$root/flow/common/synth.tcl"
       if [ "$level" = plf ]; then
         echo "$root/flow/top.mk"
@@ -75,7 +75,13 @@ for stage in "${stages[@]}"; do
   for file in $files; do
     [ -f "$file" ] || { echo "stage_stamps: input $file of stage $stage is missing" >&2; exit 1; }
   done
-  digest=$( { echo "$previous"; sha1sum $files | sed "s|$root/||"; } | sha1sum | cut -c1-40)
+  # Of flow/flow.mk, only the settings that reach a stage count
+  case $stage in
+    1) settings=$(grep '^PLF_DONT_USE' "$root/flow/flow.mk") ;;
+    7) settings=$(grep -E 'PLF_FINAL_VARIANT|PLF_ECO_' "$root/flow/flow.mk") ;;
+    *) settings= ;;
+  esac
+  digest=$( { echo "$previous"; echo "$settings"; sha1sum $files | sed "s|$root/||"; } | sha1sum | cut -c1-40)
   hash[$stage]=$digest
   previous=$digest
 done
