@@ -145,12 +145,12 @@ SRAM views are estimates.
 
    * - `plf_slice-eco-1 <plf_slice-eco-1.rst>`_
      - 60e8e6d
-     - ECO detailed routing, running at this record
+     - ECO detailed routing, not ended
      - not timed
      - not timed
      - not timed
      - \-
-     - 5,026 after the first pass
+     - 1,684 after the third pass
      - see record
      - see record
 

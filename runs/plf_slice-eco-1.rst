@@ -44,7 +44,8 @@ enable) lie at x = 99.5 um, far from any new buffer. The first routing found
 their access points before any wire existed, and the router's own pin access
 finds none once their neighbours' wires are there.
 
-At this record the ECO's detailed routing of the third try was running, with
-5,026 markers after its first pass. Its outcome, the slice's views and a
+The detailed routing of the third try converged slowly, with 5,026, 1,875
+and 1,684 markers after its first three passes (about 12 minutes a pass on 8
+threads), and had not ended when the working session did. Its outcome, the slice's views and a
 sign-off run on the ECO's layout are not recorded yet, so the slice still
 stands in ``signoff/pending`` with run plf_slice-route-1's figures.
