@@ -224,38 +224,41 @@ The four slices stand in one row under their port groups, west to east in
 group order, all in R0. The pruner strip runs under the slices from east of
 the top region to the east end of the row, and the top region is in the
 south-west corner next to the AHB-Lite pins. Each partition adds 1 to 2 um
-of margin around its core, and the top keeps 2.2 um of rows for the port
-buffers along its north and south edges.
+of margin around its core, and the top keeps 12 rows (3.24 um) for the port
+buffers along its north and south edges. The table gives the placement of
+run plf-route-2.
 
 ================  ================  ================  =====================
 Partition         x (um)            y (um)            Size (um)
 ================  ================  ================  =====================
-``u_slice0``      1.7 to 142.1      48.1 to 108.0     140.4 x 59.9
-``u_slice1``      148.6 to 289.0    48.1 to 108.0     140.4 x 59.9
-``u_slice2``      295.5 to 435.9    48.1 to 108.0     140.4 x 59.9
-``u_slice3``      442.4 to 582.8    48.1 to 108.0     140.4 x 59.9
-``u_pruner``      129.6 to 582.3    2.2 to 37.8       452.7 x 35.6
-top region        1.7 to 123.6      2.2 to 37.8       121.9 x 35.6
+``u_slice0``      0.43 to 140.83    68.58 to 137.16   140.4 x 68.58
+``u_slice1``      146.88 to 287.28  68.58 to 137.16   140.4 x 68.58
+``u_slice2``      293.33 to 433.73  68.58 to 137.16   140.4 x 68.58
+``u_slice3``      439.78 to 580.18  68.58 to 137.16   140.4 x 68.58
+``u_pruner``      127.44 to 580.14  3.78 to 56.70     452.7 x 52.92
+top region        0.43 to 127.44    3.78 to 56.70     127.0 x 52.92
 ================  ================  ================  =====================
 
-Partitions are placed on a 1.728 um grid, the least common multiple of the
-site width and the vertical track pitches, so that their edge pins stay on
-the top's tracks. The width is 4 x 140.4 + 3 x 6.5 + 2 x 1.7 = 584.5 um, and
-the height is 2.2 + 35.6 + 10.3 + 59.9 + 2.2 = 110.2 um (5.3:1). The top's own
-cells need about 12,000 x 0.134 x 1.3 = 2,090 um², and part of them (event
-capture, spine stages and repeaters) lies in the channel, so the top region
-is filled to about 48% at most.
+Partitions are placed on a grid of 0.432 um, a multiple of the site width
+and of the pitch of the layer that carries their edge pins, so that those
+pins stay on the top's tracks. The outline is 580.6 x 140.9 um (4.1:1). The
+spine channel is 11.88 um, not 10 um, because the only path between the top
+region and the rest of the block is the channel's 13.4 um stretch between
+slice 0 and the pruner's west end, and global routing overflowed there at
+10 um (run plf-grt-1). With the cores that the targets imply (Cell area), the
+outline would be about 580.6 x 120 um (4.8:1). The specification's about 6:1
+is not met by either, and this is listed in ``signoff/pending``.
 
-The pruner's west end lies 12.5 um under slice 0. The lookup and arrival pins
+The pruner's west end lies 13.4 um under slice 0. The lookup and arrival pins
 of group 0 are placed at the east end of slice 0's span, so their stub to the
-pruner stays under about 25 um.
+pruner stays short.
 
 Channels
 ~~~~~~~~
 
-The channels are 6.5 um between slices and 10.3 um between the slice row and
-the pruner strip, both rounded up to the grid from 6 and 10 um, and 6 um
-between the top region and the pruner. The specification's cap is 12 um. The
+The channels are 6.05 um between slices and 11.88 um between the slice row
+and the pruner strip (run plf-route-2, measured by ``make check-channels``).
+The top region abuts the pruner's west end. The specification's cap is 12 um. The
 horizontal channel carries the spine, the configuration bus, the event
 pipeline and the clock trunk. Its horizontal tracks are 10 / 0.036 = 277 on
 M2, 10 / 0.048 = 208 on M4 and 10 / 0.064 = 156 on M6, about 640 in all (M8 is

@@ -24,8 +24,8 @@ three clock pins over the slew limit at the typical corner (run
 `plf_slice-route-1`); the ECO that fixes them is in the flow, and its first
 run had not finished at this commit (run `plf_slice-eco-1`). The top
 is globally routed on the final views (run `plf-route-2`) but not yet routed
-in detail, so it is not signed off and neither is the unit. Only `SIGNOFF PASS` from the
-`signoff` command is sign-off.
+in detail, so it is not signed off and neither is the unit. Only `SIGNOFF
+PASS` from the `signoff` command is sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,10 +38,10 @@ in detail, so it is not signed off and neither is the unit. Only `SIGNOFF PASS` 
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
 | Utilization, slice and pruner | 54% and 48% | 51.0% and 31.1% | own check on the final databases |
-| Channels | at most 12 um | 6.0 um between slices, 11.9 um under the row (top trial) | `plf-route-1` |
+| Channels | at most 12 um | 6.05 um between slices, 11.88 um under the row | own check on `plf-route-2` placed |
 | SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner | own check on the final databases |
 | Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top not measured | signoff `ir` |
-| Outline | about 6:1 | 580.6 x 141.2 um, 4.1:1 | `plf-route-1` |
+| Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-2` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
 | Trial timing at 0.9615 ns | count failing endpoints | slice 1 (-31.0 ps), pruner 0 (+23.5 ps), top not timed | `trial-0.9615-1` |
