@@ -1315,15 +1315,13 @@ package plf_ref_pkg;
         slice[g].entries = count;
     endfunction
 
-    // 0 unmapped, 1 register or memory word, 2 mapped without a defined register
+    // 0 unmapped, 1 register or memory word
     function int decode(logic [31:0] address);
       logic [15:0] a = address[15:0];
       if (a[1:0] != 0)
         return 0;
       if (a < 16'h0078)
         return 1;
-      if (a < 16'h0080)
-        return 2;
       if (a >= 16'h4000 && a < 16'h8000) begin
         if (a[11:0] < 12'h400)
           return 1;
@@ -1335,8 +1333,6 @@ package plf_ref_pkg;
         return 1;
       if (a >= 16'hA000 && a < 16'hA014)
         return 1;
-      if (a >= 16'hA014 && a < 16'hA020)
-        return 2;
       return 0;
     endfunction
 

@@ -856,7 +856,6 @@ module plf_tb;
   function automatic void ahb_finish(int id, bit error);
     logic [15:0] a = xfer[id].addr[15:0];
     bit legal = unit.legal(xfer[id].addr, xfer[id].size);
-    bit either = legal && unit.decode(xfer[id].addr) == 2;
     xfer[id].done = 1;
     xfer[id].error = error;
     xfer[id].rdata = ahb_hrdata;
@@ -864,7 +863,7 @@ module plf_tb;
     if (!xfer[id].sel) begin
       if (error)
         fail("ERROR response to a transfer with ahb_hsel low");
-    end else if (legal && error && !either) begin
+    end else if (legal && error) begin
       fail($sformatf("ERROR response to a legal access at 0x%08h", xfer[id].addr));
     end else if (!legal && !error) begin
       fail($sformatf("OKAY response to an illegal access at 0x%08h size %0d", xfer[id].addr, xfer[id].size));
@@ -2606,12 +2605,16 @@ module plf_tb;
       id = ahb_post({16'h0, unmapped[i]}, 1'b0, 0);
       ahb_wait(id);
     end
-    // The address map gives these ranges to the top and the pruner, but no register lies there. Either response
-    // is taken, and a write must change nothing.
+    // The words just past the top's and the pruner's last registers are unmapped too (interface
+    // specification, Address map): each access gets ERROR, and a write changes nothing.
     reserved = '{16'h0078, 16'h007C, 16'hA014, 16'hA018, 16'hA01C};
     foreach (reserved[i]) begin
-      ahb_write({16'h0, reserved[i]}, 32'hFFFF_FFFF);
-      ahb_read({16'h0, reserved[i]}, data);
+      id = ahb_post({16'h0, reserved[i]}, 1'b1, 32'hFFFF_FFFF);
+      ahb_wait(id);
+      check(xfer[id].error, $sformatf("write to unmapped 0x%04h was not refused", reserved[i]));
+      id = ahb_post({16'h0, reserved[i]}, 1'b0, 0);
+      ahb_wait(id);
+      check(xfer[id].error, $sformatf("read of unmapped 0x%04h was not refused", reserved[i]));
     end
     id = ahb_post({16'h0, REG_TIMEOUT}, 1'b1, 32'h2222, 3'd1);
     last = ahb_post({16'h0, REG_TIMEOUT}, 1'b0, 0);

@@ -140,8 +140,7 @@ Open, each with its reason:
 - Two mutants of the default draw survive, and three of the draw with
   `--seed 3`, each unreachable from the pins, too long for a short run, or
   visible only as an order that the specification leaves free
-  (`tb/README.rst`). The bench accepts either answer
-  on an unmapped address, where the specification now requires ERROR.
+  (`tb/README.rst`).
 - `flow/common/cts_scan_order.tcl` sorts its serpentine keys as text, so its
   order is not the serpentine that its comment describes. It is left as it is
   until the partitions are rebuilt.
