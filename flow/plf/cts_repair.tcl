@@ -88,10 +88,11 @@ dict for {side members} $branches {
 }
 global_connect
 
-# Add the long nets of the register tree to the trunk: every net of the
-# ungated tree whose box spans more than 50 um
+# The long nets of the register tree: every net of the ungated tree below
+# the port whose box spans more than 50 um and that is not the trunk
 set pending [list [$clock_port getNet]]
 set seen {}
+set long_nets {}
 while {[llength $pending]} {
   set pending [lassign $pending net]
   if {[dict exists $seen [$net getName]]} {
@@ -100,7 +101,7 @@ while {[llength $pending]} {
   dict set seen [$net getName] 1
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] > 50 * $dbu && $net ni $::plf_trunk} {
-    lappend ::plf_trunk $net
+    lappend long_nets $net
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -113,12 +114,27 @@ while {[llength $pending]} {
   }
 }
 
-# Route the trunk at double width and double spacing
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the trunk at double width and double spacing on M6 and M7, where it
+# runs, and at double spacing below. Every layer from M2 to M7 allows only
+# rectangles, and a wire of double width on M4 or M5 joins the vias, the
+# partitions' clock pins (M5) and the port (M7) in shapes that are not
+# rectangles, which the router cannot mend (run plf-route-3). The port's own
+# net, from its pin to the entry buffer beside it, keeps the default rule
+# for the same reason. The register tree's long nets get double spacing.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
+set trunk_count 0
 foreach net $::plf_trunk {
+  if {$net eq $port_net} {
+    continue
+  }
   assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_count
 }
-utl::info FLW 981 "Trunk of clk: [llength $::plf_trunk] nets on the double-width rule."
+foreach net $long_nets {
+  assign_ndr -ndr clock_spaced -net [$net getName]
+}
+utl::info FLW 981 "Trunk of clk: $trunk_count nets on the double-width rule, [llength $long_nets] long nets of the register tree on the double-spacing rule."
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival
