@@ -165,6 +165,17 @@ SRAM views are estimates.
      - see record
      - \-
 
+   * - `plf-route-3 <plf-route-3.rst>`_
+     - 7d012d9
+     - detailed routing, stopped after pass 12
+     - +41.2 (global route)
+     - 0
+     - +13.9 / +10.0 (global route)
+     - 0
+     - 250 markers, 222 rectangle-only on the double-width clock nets
+     - see record
+     - \-
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run
