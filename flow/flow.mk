@@ -51,9 +51,12 @@ PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 # reads the routed database of the base variant before fill, writes the
 # variant's 6_1_fill.odb, and the flow's final report and GDS steps then run
 # on it.
-# The slice needs it, because one of its gated clocks has leaves that span
-# its width.
-PLF_FINAL_VARIANT_plf_slice = eco
+# A level takes it with PLF_FINAL_VARIANT_LEVEL = eco. The slice would need
+# it, because four leaves of its gated clocks reach one flop each about 70 to
+# 95 um away, but its routing has not come out clean on the routed slice
+# (runs plf_slice-eco-1 and plf_slice-eco-2), so both levels end on their base
+# variant.
+PLF_FINAL_VARIANT_plf_slice = base
 PLF_FINAL_VARIANT_plf_pruner = base
 PLF_ECO_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/eco_clock_leaves.tcl
 plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_VARIANT_$(1))
@@ -61,8 +64,8 @@ plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_V
 plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
   cp $(call plf_results,$(1))/6_1_fill.sdc $(call plf_final_results,$(1))/6_1_fill.sdc && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
-    PLF_ECO_SOURCE=$(call plf_results,$(1))/5_2_route.odb PLF_ECO_LEAF_SPAN=60 \
-    PLF_ECO_LEAF_BUFFER=BUFx12_ASAP7_75t_L && \
+    PLF_ECO_SOURCE=$(call plf_results,$(1))/5_2_route.odb PLF_ECO_LEAF_REACH=60 \
+    PLF_ECO_LEAF_BUFFER=BUFx4_ASAP7_75t_L && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-6_report && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco gds
 

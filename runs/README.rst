@@ -176,6 +176,17 @@ SRAM views are estimates.
      - see record
      - \-
 
+   * - `plf_slice-eco-2 <plf_slice-eco-2.rst>`_
+     - the commit that adds its record
+     - ECO detailed routing, ended unclean; layout not used
+     - not timed
+     - not timed
+     - not timed
+     - \-
+     - 340 router markers after 64 passes
+     - see record
+     - see record
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

@@ -56,13 +56,13 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# Netlist from synthesis, and the routed database and layout after the clock
-# leaf ECO of the flow
+# Netlist from synthesis, and the routed database and layout of the flow's
+# final variant (base: the clock leaf ECO is not taken, see flow/flow.mk)
 
 [files]
 synth = "build/plf_slice/results/asap7/plf_slice/base/1_2_yosys.v"
-odb = "build/plf_slice/results/asap7/plf_slice/eco/6_final.odb"
-gds = "build/plf_slice/results/asap7/plf_slice/eco/6_final.gds"
+odb = "build/plf_slice/results/asap7/plf_slice/base/6_final.odb"
+gds = "build/plf_slice/results/asap7/plf_slice/base/6_final.gds"
 
 # Scan, swapped in after synthesis
 

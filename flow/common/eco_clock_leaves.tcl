@@ -1,20 +1,26 @@
 # Clock leaf ECO
 
-# A leaf of a gated clock can serve flops that lie far apart, because the
-# tree builder clusters by distance only below a clock gate with many
-# sinks. Each such leaf gets a second buffer beside its far sinks, driven
-# from the same parent net, so both leaves stay at one depth of the tree.
-# Only the touched nets are routed again.
+# A leaf of a gated clock can reach a flop that lies far from the rest of
+# its sinks, because the tree builder clusters by distance only below a
+# clock gate with many sinks. A leaf wire that long breaks the clock slew
+# limit at its far end. Each sink farther than PLF_ECO_LEAF_REACH from its
+# leaf buffer is moved behind a repeater placed halfway along the wire, so
+# that each half carries about a quarter of the wire's RC. Only the leaf
+# nets and the new nets are routed again.
 read_db $::env(PLF_ECO_SOURCE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set span_limit [expr {$::env(PLF_ECO_LEAF_SPAN) * $dbu}]
+set reach_limit [expr {$::env(PLF_ECO_LEAF_REACH) * $dbu}]
 set buffer_master [[ord::get_db] findMaster $::env(PLF_ECO_LEAF_BUFFER)]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 971 "No master $::env(PLF_ECO_LEAF_BUFFER) for the clock leaf ECO."
 }
 
-# Find the leaves that span too far
+# Find the clock nets driven by a buffer with sinks beyond the reach
+proc pin_position {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set long_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -29,109 +35,86 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || [llength $sinks] < 4} {
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set driver_master [[$driver getInst] getMaster]
-  if {![string match BUF* [$driver_master getName]]} {
-    continue
+  lassign [pin_position $driver] driver_x driver_y
+  set far {}
+  foreach sink $sinks {
+    # Only registers' clock pins: a buffer further up the tree feeds a
+    # whole leaf, whose latency a repeater would change
+    if {![[[$sink getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [pin_position $sink] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_limit} {
+      lappend far $sink
+    }
   }
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] > $span_limit} {
-    lappend long_leaves [list $net $driver $sinks]
+  if {[llength $far] > 0 && [llength $far] < [llength $sinks]} {
+    lappend long_leaves [list $net $driver $far]
   }
 }
-puts "Clock leaf ECO: [llength $long_leaves] leaves span more than $::env(PLF_ECO_LEAF_SPAN) um"
+puts "Clock leaf ECO: [llength $long_leaves] leaves reach further than $::env(PLF_ECO_LEAF_REACH) um"
+if {[llength $long_leaves] == 0} {
+  utl::error FLW 974 "The clock leaf ECO found no leaf to mend in $::env(PLF_ECO_SOURCE)."
+}
 
 # Start the incremental global route before any edit
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Split each leaf along its longer side where the two parts span least, and
-# keep the part with the driver
+# Put a repeater halfway between each leaf buffer and its far sinks
 set touched_nets {}
 set new_buffers {}
 set index 0
 foreach leaf $long_leaves {
-  lassign $leaf net driver sinks
-  set box [$net getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-  set keyed {}
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
-    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $sink $x $y]
-  }
-  set keyed [lsort -real -index 0 $keyed]
-  set count [llength $keyed]
-  set best_split 1
-  set best_cost ""
-  for {set split 1} {$split < $count} {incr split} {
-    set cost [expr {[lindex $keyed [expr {$split - 1}] 0] - [lindex $keyed 0 0] \
-      + [lindex $keyed end 0] - [lindex $keyed $split 0]}]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best_cost $cost
-      set best_split $split
-    }
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set driver_position [expr {$axis == 0 ? $driver_x : $driver_y}]
-  set low [lrange $keyed 0 [expr {$best_split - 1}]]
-  set high [lrange $keyed $best_split end]
-  set low_distance [expr {abs(([lindex $low 0 0] + [lindex $low end 0]) / 2.0 - $driver_position)}]
-  set high_distance [expr {abs(([lindex $high 0 0] + [lindex $high end 0]) / 2.0 - $driver_position)}]
-  set far [expr {$low_distance > $high_distance ? $low : $high}]
-
-  # Place the new buffer at the far half's centre
+  lassign $leaf net driver far
+  lassign [pin_position $driver] driver_x driver_y
   set sum_x 0
   set sum_y 0
-  foreach entry $far {
-    set sum_x [expr {$sum_x + [lindex $entry 2]}]
-    set sum_y [expr {$sum_y + [lindex $entry 3]}]
+  foreach sink $far {
+    lassign [pin_position $sink] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  set x [expr {$sum_x / [llength $far]}]
-  set y [expr {$sum_y / [llength $far]}]
+  set far_x [expr {$sum_x / double([llength $far])}]
+  set far_y [expr {$sum_y / double([llength $far])}]
+  set x [expr {($driver_x + $far_x) / 2.0}]
+  set y [expr {($driver_y + $far_y) / 2.0}]
 
-  # Feed the new buffer from the leaf buffer's own input net
-  set leaf_input ""
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set leaf_input [$iterm getNet]
-    }
-  }
   set name "clock_leaf_eco_$index"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set new_net [odb::dbNet_create $block "${name}_net"]
   $new_net setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $new_net setNonDefaultRule [$net getNonDefaultRule]
-  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $leaf_input
+      $iterm connect $net
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $new_net
     }
   }
-  foreach entry $far {
-    set sink [lindex $entry 1]
+  set far_names {}
+  foreach sink $far {
     $sink disconnect
     $sink connect $new_net
+    lappend far_names "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
   }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setLocation [expr {int($x - [$buffer_master getWidth] / 2)}] [expr {int($y - [$buffer_master getHeight] / 2)}]
   $buffer setPlacementStatus PLACED
-  puts [format "Clock leaf ECO: %s, %d sinks over %.1f um, %d moved to %s at (%.1f, %.1f) um" \
-    [$net getName] [llength $sinks] [expr {double([$box dx] + [$box dy]) / $dbu}] \
-    [llength $far] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  lappend touched_nets $net $new_net $leaf_input
+  puts [format "Clock leaf ECO: %s, %s behind %s at (%.1f, %.1f) um, %.1f um from its driver" \
+    [$net getName] [join $far_names " "] $name [expr {$x / $dbu}] [expr {$y / $dbu}] \
+    [expr {(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / $dbu}]]
+  lappend touched_nets $net $new_net
   lappend new_buffers $buffer
   incr index
 }
 
 # Make room for the new buffers among the fill and decap cells
 set window_x [expr {4 * $dbu}]
+set row_height [$buffer_master getHeight]
 foreach buffer $new_buffers {
   set buffer_box [$buffer getBBox]
-  set row_height [$buffer_master getHeight]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isFiller] && ![string match DECAP* [$master getName]]} {
@@ -165,6 +148,10 @@ foreach inst $locked {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+foreach buffer $new_buffers {
+  lassign [$buffer getLocation] x y
+  puts [format "Clock leaf ECO: %s placed at (%.2f, %.2f) um" [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # Collect the signal nets of every cell within a window of a box
 proc neighbour_nets {block box window_x window_y} {
@@ -197,11 +184,8 @@ proc destroy_wires {nets} {
   }
 }
 
-# Route the touched nets again, and the nets of the new buffers' neighbours,
-# whose pin access the new cells can change
-foreach buffer $new_buffers {
-  lappend touched_nets {*}[neighbour_nets $block [$buffer getBBox] $window_x $row_height]
-}
+# Route the leaf nets and the new nets. Wires of other nets over the new
+# buffers are the router's to move.
 puts "Clock leaf ECO: [llength [lsort -unique $touched_nets]] nets are routed again"
 destroy_wires $touched_nets
 
