@@ -177,7 +177,7 @@ SRAM views are estimates.
      - \-
 
    * - `plf_slice-eco-2 <plf_slice-eco-2.rst>`_
-     - the commit that adds its record
+     - d595733
      - ECO detailed routing, ended unclean; layout not used
      - not timed
      - not timed

@@ -9,8 +9,8 @@ limit reaches 93 um::
 
   clknet_3_0__leaf_u_response.check_clk: 12 flops at x = 120 to 131 um, check_rsp[17] at x = 32.7 um
 
-This run (``flow/common/eco_clock_leaves.tcl`` as rewritten for it, on the
-script of the commit that adds this record, with ``PLF_ECO_LEAF_REACH=60`` and
+This run (``flow/common/eco_clock_leaves.tcl`` as rewritten for it, at
+commit d595733, with ``PLF_ECO_LEAF_REACH=60`` and
 ``PLF_ECO_LEAF_BUFFER=BUFx4_ASAP7_75t_L``, 8 threads) moves each register
 sink that lies more than 60 um from its leaf buffer behind a repeater placed
 halfway along the wire, so that each half carries about a quarter of the
