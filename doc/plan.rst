@@ -335,7 +335,11 @@ Clock
 ``clk`` enters at the middle of the south edge (x = 292 um, under the gap
 between slices 1 and 2) and climbs over the pruner on M7 to the channel. The
 trunk runs from there both ways along the channel on M6, about 220 um each
-way, with double width and double spacing. The partitions' clock pins face
+way, with double width and double spacing. The double width holds on M6 and
+M7 only: M2 to M7 allow only rectangles, and a double-width wire on M4 or M5
+meets the default vias and the partitions' M5 clock pins in shapes that the
+router cannot mend (run plf-route-3), so the trunk takes double spacing
+alone there. The long nets of the register tree get double spacing. The partitions' clock pins face
 the channel (slices at the middle of their south edge, the pruner on its
 north edge near x = 292 um), and the top region takes its clock at its north
 edge. SRAM clock pins join the register tree, not a tree of their own.
