@@ -12,12 +12,14 @@ help:
 	@echo "make place-LEVEL  synthesis through placement of one level ($(LEVELS))"
 	@echo "make views-LEVEL  a partition to GDS and its abstract views"
 	@echo "make final-plf    the top to GDS"
+	@echo "make final-eco-plf  the top's final ECO on its routed database, to GDS"
 	@echo "make signoff      every level to GDS, signoff on each, and the project's own checks"
 
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/top_eco.mk
 -include scripts/checks.mk
 -include scripts/timing.mk
 -include tb/scan/scan.mk
@@ -115,7 +117,7 @@ ci-check-tests:
 # own checks run on the final databases. A failed step stops no other, and
 # the summary gives every step's verdict.
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-plf
+SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-eco-plf bumps-plf
 SIGNOFF_RUNS := signoff-plf_slice signoff-plf_pruner signoff-plf
 SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
   check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf \

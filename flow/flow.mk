@@ -67,10 +67,11 @@ plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
     PLF_ECO_SOURCE=$(call plf_results,$(1))/5_2_route.odb PLF_ECO_LEAF_REACH=60 \
     PLF_ECO_LEAF_BUFFER=BUFx4_ASAP7_75t_L && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-6_report && \
-  $(call plf_orfs,$(1)) FLOW_VARIANT=eco gds
+  $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-gds
 
 # Write the abstract views, each in a session of its own, and copy them with
-# the layout and netlist to the level's views folder
+# the layout (its via cells renamed by scripts/gds_prefix.py) and netlist to
+# the level's views folder
 plf_write_views = \
   $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_FINAL_VARIANT_$(1)) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) \
     RUN_LOG_NAME_STEM=7_views_lef PLF_VIEW=lef PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
@@ -79,7 +80,8 @@ plf_write_views = \
       RUN_LOG_NAME_STEM=7_views_$$corner PLF_VIEW=$$corner CORNERS=$$corner SIGNOFF_MODE=func \
       PLF_SDC_NO_DRIVERS=1 PLF_VIEWS_DIR=$(call plf_views,$(1)) || exit 1; \
   done; \
-  cp $(call plf_final_results,$(1))/6_final.gds $(call plf_views,$(1))/$(1).gds; \
+  $(PYTHON_EXE) $(PLF_FLOW_ROOT)/scripts/gds_prefix.py $(call plf_final_results,$(1))/6_final.gds \
+    $(call plf_views,$(1))/$(1).gds $(1)_ || exit 1; \
   cp $(call plf_final_results,$(1))/6_final.v $(call plf_views,$(1))/$(1).v; \
   cp $(call plf_final_results,$(1))/6_final.spef $(call plf_views,$(1))/$(1).spef
 

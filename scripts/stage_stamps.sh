@@ -19,6 +19,8 @@ eco=$root/build/$level/results/asap7/$level/eco
 views=$root/build/$level/views
 stamps=$root/build/$level/stamps
 stages=(1 2 3 4 5 6 7)
+# The top has no views stage; its final ECO (flow/top_eco.mk) runs each time
+[ "$level" = plf ] && stages=(1 2 3 4 5 6)
 
 # List the inputs of each stage
 inputs() {
@@ -39,7 +41,7 @@ inputs() {
     4) ls "$root"/flow/common/cts_*.tcl ;;
     5) echo "$root/flow/common/route_gate.tcl" ;;
     6) echo "$root/flow/common/route_report.tcl" ;;
-    7) echo "$root/flow/common/eco_clock_leaves.tcl" "$root/flow/common/views.tcl" ;;
+    7) echo "$root/flow/common/eco_clock_leaves.tcl" "$root/flow/common/views.tcl" "$root/scripts/gds_prefix.py" ;;
   esac
 }
 

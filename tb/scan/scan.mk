@@ -6,7 +6,7 @@ SCAN_DIR := build/scan
 # (build/signoff/LEVEL-base/layout/final.v) may be named instead.
 SCAN_NETLIST_plf_slice ?= build/plf_slice/results/asap7/plf_slice/$(or $(PLF_FINAL_VARIANT_plf_slice),base)/6_final.v
 SCAN_NETLIST_plf_pruner ?= build/plf_pruner/results/asap7/plf_pruner/$(or $(PLF_FINAL_VARIANT_plf_pruner),base)/6_final.v
-SCAN_NETLIST_plf ?= build/plf/results/asap7/plf/base/6_final.v
+SCAN_NETLIST_plf ?= build/plf/results/asap7/plf/$(or $(PLF_FINAL_VARIANT_plf),base)/6_final.v
 
 # The top is simulated with its partitions' netlists
 SCAN_NETLISTS_plf_slice = $(SCAN_NETLIST_plf_slice)
