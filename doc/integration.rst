@@ -84,7 +84,10 @@ There are nine chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are shifted on
 ``clk`` and run through the top and all five partitions, and
 ``scan_in[8]`` and ``scan_out[8]`` carry the reference domain on
 ``ref_clk``. Both clocks shift at 100 MHz. ``scan_mode`` enables every clock
-gate. The fabric chains are estimated at about 3,000 flops each.
+gate. On the routed top (run plf-route-4) the fabric chains hold 3,343
+(chains 0 to 4, which invert), 3,342 (5 and 6) and 3,308 (7) flip-flops, with
+a lockup latch at each partition boundary, and the reference chain 8; each
+was flushed on the final netlists by ``make shift-plf``.
 
 Interrupt
 ---------

@@ -339,7 +339,11 @@ way, with double width and double spacing. The double width holds on M6 and
 M7 only: M2 to M7 allow only rectangles, and a double-width wire on M4 or M5
 meets the default vias and the partitions' M5 clock pins in shapes that the
 router cannot mend (run plf-route-3), so the trunk takes double spacing
-alone there. The long nets of the register tree get double spacing. The partitions' clock pins face
+alone there. The long nets of the register tree get double spacing. Where
+the router jogs the trunk vertically on M6 near the root, the double width
+breaks M6.W.3 (an even multiple of the minimum width across M6; two markers
+in run plf-route-4), so the rule is still to be narrowed to what the kit's
+width rules allow. The partitions' clock pins face
 the channel (slices at the middle of their south edge, the pruner on its
 north edge near x = 292 um), and the top region takes its clock at its north
 edge. SRAM clock pins join the register tree, not a tree of their own.

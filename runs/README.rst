@@ -187,6 +187,17 @@ SRAM views are estimates.
      - see record
      - see record
 
+   * - `plf-route-4 <plf-route-4.rst>`_
+     - 65f2026, final ECO and settings of fd4bf49
+     - GDS, SIGNOFF FAIL (clocks, drc, levels)
+     - +24.9
+     - 0
+     - +16.0 / +1.1
+     - 0
+     - 0 router markers; 2 deck markers (M6.W.3)
+     - 3,468 (the top's own cells)
+     - \-
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

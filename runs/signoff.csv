@@ -1,4 +1,20 @@
 name,figure,value
+plf-base,bench_cycles,10837
+plf-base,bench_lookup_rate,4
+plf-base,bench_request_rate,4
+plf-base,cell_area_um2,3467.93
+plf-base,core_area_um2,81083
+plf-base,die_area_um2,81830.9
+plf-base,excepted_endpoints,20
+plf-base,exceptions,6
+plf-base,hold_slack_ns,0.001057
+plf-base,max_delays_ns,11
+plf-base,period_ns,1
+plf-base,power_mw,8.33452
+plf-base,setup_slack_ns,0.024869
+plf-base,synth_cells,20127
+plf-base,timed_endpoints,18040
+plf-base,wire_length_um,347152
 plf_pruner-base,bench_cycles,10837
 plf_pruner-base,bench_lookup_rate,4
 plf_pruner-base,bench_request_rate,4

@@ -50,12 +50,14 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# Netlist, routed database and layout from the level's flow
+# Netlist and routed database from the level's flow, and the layout as the
+# views hold it for the top, with its via cells renamed
+# (scripts/gds_prefix.py), so that the top merges the layout judged here
 
 [files]
 synth = "build/plf_pruner/results/asap7/plf_pruner/base/1_2_yosys.v"
 odb = "build/plf_pruner/results/asap7/plf_pruner/base/6_final.odb"
-gds = "build/plf_pruner/results/asap7/plf_pruner/base/6_final.gds"
+gds = "build/plf_pruner/views/plf_pruner.gds"
 
 # Scan, swapped in after synthesis
 

@@ -56,13 +56,15 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# Netlist from synthesis, and the routed database and layout of the flow's
-# final variant (base: the clock leaf ECO is not taken, see flow/flow.mk)
+# Netlist from synthesis, the routed database of the flow's final variant
+# (base: the clock leaf ECO is not taken, see flow/flow.mk), and the layout
+# as the views hold it for the top, with its via cells renamed
+# (scripts/gds_prefix.py), so that the top merges the layout judged here
 
 [files]
 synth = "build/plf_slice/results/asap7/plf_slice/base/1_2_yosys.v"
 odb = "build/plf_slice/results/asap7/plf_slice/base/6_final.odb"
-gds = "build/plf_slice/results/asap7/plf_slice/base/6_final.gds"
+gds = "build/plf_slice/views/plf_slice.gds"
 
 # Scan, swapped in after synthesis
 

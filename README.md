@@ -10,26 +10,38 @@ the dead peers removed. The unit is built in ASAP7 and closed at 1.0 GHz at
 the slow corner (SS, 0.63 V, 100 C), and a second revision at 1.04 GHz is to
 be made from the frozen base by timing ECO rounds.
 
-![Routed pruner partition: eight group banks along the north edge, the two mask register files, and the crossbar's buses along the strip](doc/images/plf_pruner_6_final.png)
+![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed pruner of run `plf_pruner-route-2`, made by
-`make picture-plf_pruner PLF_PICTURE_STAGE=6_final`.
+The picture is the routed top of run `plf-route-4` (before its final ECO,
+which changes no wire), made by `make picture-plf PLF_PICTURE_STAGE=6_final
+PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
+`doc/images/plf_pruner_6_final.png`.
 
 ## Status
 
-The RTL is frozen (see `doc/plan.rst`, RTL freeze). Both partitions are
-routed to GDS with their abstract views. The pruner has `SIGNOFF PASS` at
-1.0 GHz (run `plf_pruner-route-2`). The slice passes every check but one:
-three clock pins over the slew limit at the typical corner (run
-`plf_slice-route-1`); the ECO that fixes them is in the flow, and its first
-run had not finished at this commit (run `plf_slice-eco-1`). The top
-is globally routed on the final views (run `plf-route-2`) but not yet routed
-in detail, so it is not signed off and neither is the unit. Only `SIGNOFF
-PASS` from the `signoff` command is sign-off.
+The RTL is frozen (see `doc/plan.rst`, RTL freeze). Every level is routed to
+GDS and has had a full `signoff run` in both modes (`func`, `shift`) at every
+corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
+
+- `plf_pruner`: SIGNOFF PASS at 1.0 GHz (run `plf_pruner-route-2`).
+- `plf_slice`: SIGNOFF OPEN; every check passes but `clocks`, where three
+  clock pins are over the slew limit at the typical corner (87 ps against
+  60 ps, run `plf_slice-route-1`). Two ECO runs on the routed slice did not
+  route clean (`plf_slice-eco-1`, `plf_slice-eco-2`).
+- `plf` (the top, with the five partitions as hardened blocks): SIGNOFF FAIL
+  (run `plf-route-4`, with its final ECO): 26 checks pass, among them
+  equivalence, LVS, timing in both modes at every corner and IR drop; it
+  fails `clocks` (port skew 90.6 ps against 50 ps, and 10 lockup latch clock
+  pins at 142.5 ps against 60 ps), `drc` (2 markers of one rule on the
+  clock trunk) and `levels` (the partitions' own runs had judged their
+  layouts before the via cells were renamed, and the slice is open).
+
+So the unit is not signed off. The figures below are from the runs named,
+and `runs/signoff.csv` holds the last recorded run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | pruner +52.2 ps, slice +7.5 ps setup; hold +2.3 and +3.8 ps at FF | `plf_pruner-route-2`, `plf_slice-route-1` |
+| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +7.5 ps, top +24.9 ps (by the partitions' views) and +1.7 ps flat; hold at FF: +2.3, +3.8, +1.1 ps, and +0.8 ps flat | `plf_pruner-route-2`, `plf_slice-route-1`, `plf-route-4`; flat: `make flat-timing` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -38,13 +50,13 @@ PASS` from the `signoff` command is sign-off.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
 | Utilization, slice and pruner | 54% and 48% | 51.0% and 31.1% | own check on the final databases |
-| Channels | at most 12 um | 6.05 um between slices, 11.88 um under the row | own check on `plf-route-2` placed |
-| SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner | own check on the final databases |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top not measured | signoff `ir` |
-| Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-2` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-4` |
+| SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner, 1.03% top | own check on the final databases |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner, 0.81% top | signoff `ir` |
+| Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing at 0.9615 ns | count failing endpoints | slice 1 (-31.0 ps), pruner 0 (+23.5 ps), top not timed | `trial-0.9615-1` |
+| Trial timing at 0.9615 ns | count failing endpoints | alone: slice 1 (-31.0 ps), pruner 0 (+23.5 ps); flat: 11 in all (-25.7 ps), top's own logic 2 | `trial-0.9615-2` |
 | ECO revision | 1.04 GHz, at most 4% of instances changed | not started | |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
@@ -73,7 +85,8 @@ that carries it.
 | `make place-LEVEL` | synthesis through placement of one level (`plf_slice`, `plf_pruner`, `plf`) |
 | `make views-plf_slice`, `views-plf_pruner` | a partition to GDS, with its LEF, netlist, SPEF and one Liberty view a corner in `build/LEVEL/views` |
 | `make final-plf` | the top to GDS, with the partitions as hardened blocks |
-| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks; it takes hours and runs outside CI |
+| `make final-eco-plf` | the top's final ECO on its routed database (net names and threshold-voltage swaps, no new wire), to GDS; sign-off reads this variant |
+| `make signoff` | every level to GDS (the top through its final ECO), `signoff run` on each, and the project's own checks; it takes hours and runs outside CI |
 | `make checks`, `make shift`, `make flat-timing trial-timing clock-report` | the project's own checks on the final databases |
 
 A flow stage is made again when the content of its inputs changes
@@ -102,45 +115,65 @@ Closed:
 
 - The interface specification, the two protocol models, the RTL of every
   unit, the reference model and the twelve-run testbench (all pass, both
-  rates at 4.00, 100% of lines and branches at every level).
+  rates at 4.00, 100% of lines and branches at every level). The bench now
+  requires ERROR on every unmapped word, as the specification does.
 - The pruner, signed off at 1.0 GHz on its 52.92 um strip.
-- The project's own checks: the scan shift simulation (every chain of the
-  routed pruner, and the top's chains in a trial), the four-state simulation
-  of the top, flat timing across the hierarchy, the trial timing at 0.9615
-  ns, the clock arrival report, and the utilization, channel and SLVT checks.
-  Each was seen to fail on a bad input (`tests/cases/`).
+- Every level routed to GDS with a full `signoff run` in both modes; the top
+  routed clean by the router (run `plf-route-4`), with equivalence, LVS,
+  timing at every corner in both modes, IR drop (0.81%) and power passing in
+  its sign-off run.
+- The project's own checks on the final databases: the scan shift
+  simulation (every chain of the routed pruner and slice, and the top's nine
+  chains through the routed partitions), the four-state simulation of the
+  top, flat timing across the hierarchy (both corners, both modes, no
+  failing endpoint), the trial timing at 0.9615 ns, the clock arrival
+  report, and the utilization, channel and SLVT checks. Each was seen to fail
+  on a bad input (`tests/cases/`).
 - RTL freeze.
 
-Open, each with its reason:
+Open, each with its reason (`signoff/pending` has the rows):
 
-- The top has no final routed database. Its first detailed routing (run
-  `plf-route-1`, on a slice view from the clock-tree stage) was stopped at
-  464 markers when the partitions' final views arrived. Its run on those
-  views stopped at the start of detailed routing, because this OpenROAD
-  refuses `-top_routing_layer`; the layers are now set in a hook. The run
-  started again from synthesis reached global routing with no overflow and
-  +41.2 ps of functional setup (run `plf-route-2`), and was stopped in
-  detailed routing, which could not end within the working session. So the top has no `signoff
-  run`, no GDS, and no flat timing or shift simulation on a routed top.
+- Top `clocks`, port skew: the heartbeat capture registers of the event
+  blocks get the clock up to 90.6 ps after the mean of the 141 port
+  registers (`u_events3.hb_peer_capture[2]` at 0.602 ns against 0.512 ns at
+  SS; 13 registers over 50 ps). In sta on sign-off's netlist the four event
+  blocks' capture registers come in four steps, `u_events0` earliest and
+  `u_events3` latest, so the tree builder has not balanced them against the
+  rest. The fix is in the top's clock tree stage and needs the top routed
+  again (about two hours).
+- Top `clocks`, slew: ten clock pins of scan lockup latches at partition
+  boundaries read up to 142.5 ps against 60 ps at TT. The latches stand in
+  the channel, and the tree builder hung them on leaves of the top region or
+  of gated clocks up to 150 um away. The same clock leaf ECO that did not
+  route clean on the slice would apply.
+- Top `drc`: two markers of M6.W.3 (vertical M6 width an even multiple of
+  the minimum) where the double-width trunk jogs on M6 near the root
+  (x = 289.7 um, y = 61.7 um). The rule allows no double width across M6.
+- Top `levels`: the partitions' own runs had judged their layouts before
+  their via cells were renamed for the top; their runs are repeated on the
+  views' layouts, and the slice stays open for its clock slew.
 - The slice fails `clocks` on three clock pins (87 ps against 60 ps at the
-  typical corner). One leaf buffer of a gated clock drives flops over 98 um.
-  The clock leaf ECO that adds a second leaf buffer is in the flow
-  (`flow/common/eco_clock_leaves.tcl`, a flow variant that `make
-  views-plf_slice` runs), but its first run had not finished routing at this
-  commit (run `plf_slice-eco-1`), so the slice is not signed off.
+  typical corner): four leaves of the response stage's gated clocks each
+  reach one flop 70 to 95 um away. The clock leaf ECO
+  (`flow/common/eco_clock_leaves.tcl`) did not route clean on the routed
+  slice twice (runs `plf_slice-eco-1`, `plf_slice-eco-2`: DRT-1231 on
+  untouched pins, then 340 markers), so the slice ends on its base layout.
 - Utilization misses: slice 51.0% against 54%, pruner 31.1% against 48%. The
   pruner's 48% strip did not route, with the present crossbar or with a
   narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
   at 54% is 61 um tall and the pruner strip that routes is 52.92 um tall.
 - The slice kept only 7.5 ps of its 40 ps setup margin through detailed
-  routing, and one endpoint fails at 0.9615 ns.
+  routing, and one endpoint fails at 0.9615 ns; the top has +24.9 ps by the
+  partitions' views and +1.7 ps flat.
 - Sizes over the estimates: slice 21,922 cells at the smallest accepted
   table, top 20,132 against 12,000 (`signoff/pending`).
 - Two mutants of the default draw survive, and three of the draw with
   `--seed 3`, each unreachable from the pins, too long for a short run, or
   visible only as an order that the specification leaves free
   (`tb/README.rst`).
-- `flow/common/cts_scan_order.tcl` sorts its serpentine keys as text, so its
-  order is not the serpentine that its comment describes. It is left as it is
-  until the partitions are rebuilt.
+- `flow/plf/cts_repair.tcl` names the trunk's delay buffers' nets as the
+  buffers; the final ECO renames them, and the script is left as it is until
+  the top is built again. `flow/common/cts_scan_order.tcl` sorts its
+  serpentine keys as text, so its order is not the serpentine that its
+  comment describes; it is left until the partitions are rebuilt.
