@@ -189,7 +189,7 @@ SRAM views are estimates.
 
    * - `plf-route-4 <plf-route-4.rst>`_
      - 65f2026, final ECO and settings of fd4bf49
-     - GDS, SIGNOFF FAIL (clocks, drc, levels)
+     - GDS, SIGNOFF FAIL (first run: clocks, drc, levels; second run, with the partitions' power: ir)
      - +24.9
      - 0
      - +16.0 / +1.1

@@ -108,6 +108,42 @@ parasitics (``make flat-timing``) has no failing endpoint, with setup
 +1.7 ps at SS and hold +0.8 ps at FF in the functional mode; channels
 6.048 and 11.880 um; SLVT 1.03% of the top's 26,256 cells.
 
+A second run on the same files, after the partitions' own runs had judged
+the layouts that their views give the top (plf_slice OPEN for its clock
+slew, plf_pruner PASS), changed two verdicts. ``levels`` is now OPEN (the
+slice). ``ir`` now counts each partition with the power of its own run
+(4 x 30.81 mW for the slices, 74.5 mW for the pruner, 206.1 mW in all
+against the top's own 8.3 mW), and fails::
+
+  fail drop/VDD: 8.5581 % (at most 2.5), 59.9 mV at u_pruner (353.796, 31.137)
+  fail drop/VSS: 12.895 % (at most 2.5), 90.3 mV at u_pruner (353.781, 30.753)
+
+The first run's 0.81% had counted the top's own cells alone. The worst point
+lies inside the pruner's outline, where the pruner's supply enters through
+its M6 pins from the top's grid; how the drop splits between the top's
+straps and the bumps was not analysed in this session. Verdict of the second
+run: SIGNOFF FAIL (25 passed; failed: ir; open: drc, clocks, levels, with
+the pending rows of this landing).
+
+Causes of the clock misses, read on the final database:
+
+- Port skew. The heartbeat ports enter on the north edge in the gaps between
+  the slices (x = 134, 281, 427 and 574 um), and each event block's capture
+  registers stand in the channel under them (y = 67 um), so the top's port
+  registers spread over 480 um of channel, while the register tree comes
+  from the top region in the west. In sta on sign-off's netlist and SS
+  parasitics, ``u_events0``'s capture registers are clocked at about 500 to
+  525 ps, ``u_events1``'s at 552, ``u_events2``'s at 582 to 605 and
+  ``u_events3``'s at 640 ps (sign-off's own arrival for the worst, 602 ps,
+  against a mean of 512 ps). Their leaves are short; the delay is in the
+  branches that run east along the channel.
+- Lockup slew. ``flow/plf/cts_prepare.tcl`` moves each lockup latch beside
+  the partition scan input that it feeds, but the tree builder then hung
+  some of them on leaves of the top region or of the configuration bus's
+  gated clocks (``clknet_leaf_95_clk_regs`` spans 135 um,
+  ``clknet_2_2__leaf_u_config_bus.g_partition[1].request_clk`` 152 um).
+
 Nothing of this run is signed off. The port skew and the lockups' slew need
-the top's clock tree built again, and the M6 jogs a trunk rule that the kit's
-width rules allow.
+the top's clock tree built again, the M6 jogs a trunk rule that the kit's
+width rules allow, and the drop a stronger feed of the partitions, above all
+the pruner.

@@ -10,7 +10,7 @@ plf-base,exceptions,6
 plf-base,hold_slack_ns,0.001057
 plf-base,max_delays_ns,11
 plf-base,period_ns,1
-plf-base,power_mw,8.33452
+plf-base,power_mw,206.09
 plf-base,setup_slack_ns,0.024869
 plf-base,synth_cells,20127
 plf-base,timed_endpoints,18040

@@ -29,12 +29,13 @@ corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
   60 ps, run `plf_slice-route-1`). Two ECO runs on the routed slice did not
   route clean (`plf_slice-eco-1`, `plf_slice-eco-2`).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF FAIL
-  (run `plf-route-4`, with its final ECO): 26 checks pass, among them
-  equivalence, LVS, timing in both modes at every corner and IR drop; it
-  fails `clocks` (port skew 90.6 ps against 50 ps, and 10 lockup latch clock
-  pins at 142.5 ps against 60 ps), `drc` (2 markers of one rule on the
-  clock trunk) and `levels` (the partitions' own runs had judged their
-  layouts before the via cells were renamed, and the slice is open).
+  (run `plf-route-4`, with its final ECO). 25 checks pass, among them
+  equivalence, LVS and timing in both modes at every corner. It fails `ir`:
+  counted with the partitions' power (206 mW in all), the static drop is
+  8.56% on VDD and 12.90% on VSS against 2.5%, worst inside the pruner.
+  Open with pending rows: `clocks` (port skew 90.6 ps against 50 ps, and 10
+  lockup latch clock pins at 142.5 ps against 60 ps), `drc` (2 markers of
+  one rule on the clock trunk) and `levels` (the slice is open).
 
 So the unit is not signed off. The figures below are from the runs named,
 and `runs/signoff.csv` holds the last recorded run of each level.
@@ -52,7 +53,7 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 | Utilization, slice and pruner | 54% and 48% | 51.0% and 31.1% | own check on the final databases |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-4` |
 | SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner, 1.03% top | own check on the final databases |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner, 0.81% top | signoff `ir` |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 8.56% VDD and 12.90% VSS with the partitions' power (0.81% with its own cells alone) | signoff `ir` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
@@ -120,8 +121,8 @@ Closed:
 - The pruner, signed off at 1.0 GHz on its 52.92 um strip.
 - Every level routed to GDS with a full `signoff run` in both modes; the top
   routed clean by the router (run `plf-route-4`), with equivalence, LVS,
-  timing at every corner in both modes, IR drop (0.81%) and power passing in
-  its sign-off run.
+  timing at every corner in both modes and power passing in its sign-off
+  run.
 - The project's own checks on the final databases: the scan shift
   simulation (every chain of the routed pruner and slice, and the top's nine
   chains through the routed partitions), the four-state simulation of the
@@ -132,6 +133,14 @@ Closed:
 - RTL freeze.
 
 Open, each with its reason (`signoff/pending` has the rows):
+
+- Top `ir`: with each partition counted at the power of its own run (4 x
+  30.8 mW slices, 74.5 mW pruner), the static drop is 8.56% on VDD and
+  12.90% on VSS against 2.5%, worst inside the pruner's outline at (353.8,
+  31.1) um. The top's grid and bumps were sized with the top's own 8.3 mW in
+  view; the feed of the partitions, above all the pruner, is to be made
+  stronger, which needs the top's floorplan stage and routing again. How the
+  drop splits between the straps and the bumps is not analysed yet.
 
 - Top `clocks`, port skew: the heartbeat capture registers of the event
   blocks get the clock up to 90.6 ps after the mean of the 141 port
@@ -149,9 +158,8 @@ Open, each with its reason (`signoff/pending` has the rows):
 - Top `drc`: two markers of M6.W.3 (vertical M6 width an even multiple of
   the minimum) where the double-width trunk jogs on M6 near the root
   (x = 289.7 um, y = 61.7 um). The rule allows no double width across M6.
-- Top `levels`: the partitions' own runs had judged their layouts before
-  their via cells were renamed for the top; their runs are repeated on the
-  views' layouts, and the slice stays open for its clock slew.
+- Top `levels`: open while the slice is open; the pruner's own run on the
+  layout that its views give the top passes.
 - The slice fails `clocks` on three clock pins (87 ps against 60 ps at the
   typical corner): four leaves of the response stage's gated clocks each
   reach one flop 70 to 95 um away. The clock leaf ECO
