@@ -118,10 +118,15 @@ against the top's own 8.3 mW), and fails::
   fail drop/VDD: 8.5581 % (at most 2.5), 59.9 mV at u_pruner (353.796, 31.137)
   fail drop/VSS: 12.895 % (at most 2.5), 90.3 mV at u_pruner (353.781, 30.753)
 
-The first run's 0.81% had counted the top's own cells alone. The worst point
-lies inside the pruner's outline, where the pruner's supply enters through
-its M6 pins from the top's grid; how the drop splits between the top's
-straps and the bumps was not analysed in this session. Verdict of the second
+The first run's 0.81% had counted the top's own cells alone. The drop
+analysis lists one node for each partition (``ir/VDD.voltage.csv``: u_pruner
+on M1 at (353.8, 31.1) um, the slices at y = 100.8 um), so each
+partition's whole current enters the top's grid at one point: 672 to 674 mV
+at the slices' nodes and 640 mV at the pruner's on VDD. The top's own cells
+in the channel near x = 350 um read down to 678.8 mV (3.0% of drop), the
+rest of the top 690 to 699 mV. How much of the figure comes from the current
+entering at one point, and how much from the top's straps and bumps, was not
+analysed in this session. Verdict of the second
 run: SIGNOFF FAIL (25 passed; failed: ir; open: drc, clocks, levels, with
 the pending rows of this landing).
 

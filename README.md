@@ -137,10 +137,11 @@ Open, each with its reason (`signoff/pending` has the rows):
 - Top `ir`: with each partition counted at the power of its own run (4 x
   30.8 mW slices, 74.5 mW pruner), the static drop is 8.56% on VDD and
   12.90% on VSS against 2.5%, worst inside the pruner's outline at (353.8,
-  31.1) um. The top's grid and bumps were sized with the top's own 8.3 mW in
-  view; the feed of the partitions, above all the pruner, is to be made
-  stronger, which needs the top's floorplan stage and routing again. How the
-  drop splits between the straps and the bumps is not analysed yet.
+  31.1) um. The analysis puts each partition's whole current into the top's
+  grid at one node; the top's own cells near the pruner's node read 3.0%.
+  How much of the figure comes from that single point of entry and how much
+  from the top's straps and bumps is not analysed yet; a stronger feed of
+  the partitions needs the top's floorplan stage and routing again.
 
 - Top `clocks`, port skew: the heartbeat capture registers of the event
   blocks get the clock up to 90.6 ps after the mean of the 141 port
