@@ -139,9 +139,11 @@ Open, each with its reason (`signoff/pending` has the rows):
   12.90% on VSS against 2.5%, worst inside the pruner's outline at (353.8,
   31.1) um. The analysis puts each partition's whole current into the top's
   grid at one node; the top's own cells near the pruner's node read 3.0%.
-  How much of the figure comes from that single point of entry and how much
-  from the top's straps and bumps is not analysed yet; a stronger feed of
-  the partitions needs the top's floorplan stage and routing again.
+  Run plf-grid-1 rebuilt the grid alone on the floorplan: M8 and M9 straps
+  of 2.0 um every 6 um and M7 straps of 0.288 um every 2.7 um bring the
+  figure to 18.3 mV (2.6%) on VDD and 34.1 mV (4.9%) on VSS. That grid is
+  not yet in `flow/plf/pdn.tcl`, because its M7 share has not been judged
+  at global routing.
 
 - Top `clocks`, port skew: the heartbeat capture registers of the event
   blocks get the clock up to 90.6 ps after the mean of the 141 port
