@@ -32,6 +32,11 @@ export ADDITIONAL_GDS = $(PLF_SLICE_VIEWS)/plf_slice.gds $(PLF_PRUNER_VIEWS)/plf
 export PRE_FLOORPLAN_TCL = $(PLF_LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(PLF_LEVEL_DIR)/partitions.tcl
 export PDN_TCL = $(PLF_LEVEL_DIR)/pdn.tcl
+# M7 straps of the grid, width and pitch of each net in um. M7 is also the
+# top's highest signal layer, so their share of it is judged at global
+# routing.
+export PLF_M7_STRAP_WIDTH ?= 0.544
+export PLF_M7_STRAP_PITCH ?= 10.8
 export POST_PDN_TCL = $(PLF_LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PLF_LEVEL_DIR)/scan_chains.tcl
 
@@ -77,6 +82,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # rule of double width and spacing.
 export PRE_CTS_TCL = $(PLF_LEVEL_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
+# The repair script also puts a repeater halfway along a leaf that reaches a
+# scan lockup latch more than PLF_LEAF_REACH um away, and moves port
+# registers clocked more than PLF_PORT_SKEW_TARGET ps from their mean onto
+# leaves of their own, each over at most PLF_PORT_LEAF_SPAN um square.
+# Sign-off allows 30 ps from the mean.
+export PLF_LEAF_REACH = 60
+export PLF_LEAF_REPEATER = BUFx4_ASAP7_75t_R
+export PLF_PORT_SKEW_TARGET = 20
+export PLF_PORT_LEAF_SPAN = 40
 
 # Final report. The drop estimate gives each partition its estimated power,
 # 3 mW for each SRAM included, and feeds the grid from bumps on M9. The bump

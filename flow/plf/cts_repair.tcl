@@ -114,14 +114,17 @@ while {[llength $pending]} {
   }
 }
 
-# Route the trunk at double width and double spacing on M6 and M7, where it
-# runs, and at double spacing below. Every layer from M2 to M7 allows only
-# rectangles, and a wire of double width on M4 or M5 joins the vias, the
+# Route the trunk wide and at double spacing on M6 and M7, where it runs,
+# and at double spacing below. The width is three times the minimum, not
+# twice: the rule deck forbids M6 and M7 wires whose width is an even
+# multiple of the minimum (M6.W.3, M7.W.3), and the double-width trunk broke
+# it where it jogged on M6 (run plf-route-4). Every layer from M2 to M7
+# allows only rectangles, and a wide wire on M4 or M5 joins the vias, the
 # partitions' clock pins (M5) and the port (M7) in shapes that are not
 # rectangles, which the router cannot mend (run plf-route-3). The port's own
 # net, from its pin to the entry buffer beside it, keeps the default rule
 # for the same reason. The register tree's long nets get double spacing.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
 create_ndr -name clock_spaced -spacing {M4:M7 *2}
 set trunk_count 0
 foreach net $::plf_trunk {
@@ -135,6 +138,65 @@ foreach net $long_nets {
   assign_ndr -ndr clock_spaced -net [$net getName]
 }
 utl::info FLW 981 "Trunk of clk: $trunk_count nets on the double-width rule, [llength $long_nets] long nets of the register tree on the double-spacing rule."
+
+# Put a repeater halfway along each clock leaf that reaches a scan lockup
+# latch more than PLF_LEAF_REACH um from its buffer. The latches stand beside
+# the partition scan inputs that they feed, and the tree builder hung some of
+# them on leaves of the top region or of the configuration bus's gated
+# clocks, up to 150 um away, whose far end broke the clock slew limit (run
+# plf-route-4). The latch stays on its own leaf, gated or not, behind the
+# repeater, so that only its latency changes, by one buffer.
+proc plf_pin_position {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach_limit [expr {$::env(PLF_LEAF_REACH) * $dbu}]
+set repeater_master [[ord::get_db] findMaster $::env(PLF_LEAF_REPEATER)]
+if {$repeater_master eq "NULL"} {
+  utl::error FLW 987 "No master $::env(PLF_LEAF_REPEATER) for the clock leaf repeaters."
+}
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net in $::plf_trunk} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      lappend far $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $far]} {
+    continue
+  }
+  lassign [plf_pin_position $driver] driver_x driver_y
+  foreach sink $far {
+    lassign [plf_pin_position $sink] x y
+    set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$reach <= $reach_limit} {
+      continue
+    }
+    set name clock_leaf_repeater_$repeaters
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $sink disconnect
+    $sink connect $output
+    $repeater setLocation [expr {($driver_x + $x) / 2 - [$repeater_master getWidth] / 2}] \
+      [expr {($driver_y + $y) / 2 - [$repeater_master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    utl::info FLW 988 [format "%s/%s is %.1f um from its leaf buffer on %s: repeater %s halfway." \
+      [[$sink getInst] getName] [[$sink getMTerm] getName] [expr {double($reach) / $dbu}] [$net getName] $name]
+    incr repeaters
+  }
+}
+utl::info FLW 989 "$repeaters clock leaf repeaters for lockup latches."
+global_connect
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival
@@ -169,7 +231,7 @@ foreach entry $::plf_macro_clock_pins {
     }
     set input [[$leaf findITerm A] getNet]
     set buffer [odb::dbInst_create $block $master clock_trunk_${name}_delay_$added]
-    set output [odb::dbNet_create $block clock_trunk_${name}_delay_$added]
+    set output [odb::dbNet_create $block clock_trunk_${name}_delay_${added}_out]
     $output setSigType CLOCK
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $output
@@ -185,6 +247,227 @@ foreach entry $::plf_macro_clock_pins {
 }
 global_connect
 estimate_parasitics -placement
+
+# Give the top's outlying port registers leaves of their own. The registers behind
+# the heartbeat and other ports stand in the channel all along the top,
+# while the register tree comes from the top region in the west, so the
+# east ones were clocked up to 90 ps after the mean (run plf-route-4) and,
+# in a trial, the west ones 45 ps before it, where sign-off allows 30 ps.
+# Every port register whose clock comes through buffers alone (never one
+# behind a clock gate) and arrives more than PLF_PORT_SKEW_TARGET ps from
+# the port registers' mean at the slow corner moves to a leaf buffer of its
+# own, one for each block of the top and square of the floorplan, fed from
+# a net of the register tree nearby that is early enough, and delay buffers
+# in front of it bring it to the mean. Fed from the trunk instead, they
+# needed 12 to 16 delay buffers each, and their load moved the partitions'
+# clock pins by up to 38 ps (trial).
+proc plf_ungated {net root_nets} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net in $root_nets} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+# The port registers: those that a data port reaches through logic alone,
+# forward from an input or backward from an output
+set port_instances [dict create]
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk|ref_clk|rst_n|ref_rst_n|scan_.*)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+}
+set visited [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net direction
+  if {[dict exists $visited $direction,[$net getName]]} {
+    continue
+  }
+  dict set visited $direction,[$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inst_master [$inst getMaster]
+    if {[$inst_master isBlock]} {
+      continue
+    }
+    if {[$inst_master isSequential]} {
+      dict set port_instances [$inst getName] $inst
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"
+          && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+        lappend pending [list $other_net $direction]
+      }
+    }
+  }
+}
+# Their mean late arrival, which the port skew counts from
+set port_clocks {}
+dict for {inst_name inst} $port_instances {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [get_property [get_pins $inst_name/CLK] arrival_max_rise]
+  if {$arrival ne "" && $arrival < 1e9} {
+    lappend port_clocks [list $inst_name $clock_iterm $arrival]
+  }
+}
+if {![llength $port_clocks]} {
+  utl::error FLW 979 "No clocked port register found."
+}
+set port_mean [expr {[::tcl::mathop::+ {*}[lmap entry $port_clocks {lindex $entry 2}]] / double([llength $port_clocks])}]
+utl::info FLW 978 [format "%d port registers, clocked at %.1f ps on the mean at the slow corner." [llength $port_clocks] $port_mean]
+set root_nets [list [$clock_port getNet] $entry_net]
+set groups [dict create]
+foreach entry $port_clocks {
+  lassign $entry inst_name clock_iterm arrival
+  if {abs($arrival - $port_mean) <= $::env(PLF_PORT_SKEW_TARGET)} {
+    continue
+  }
+  if {![plf_ungated [$clock_iterm getNet] $root_nets]} {
+    utl::warn FLW 990 [format "%s is clocked %+.1f ps from the mean behind a clock gate, and stays." $inst_name [expr {$arrival - $port_mean}]]
+    continue
+  }
+  dict lappend groups [lindex [split $inst_name .] 0] $clock_iterm
+}
+
+# Tap points: every net of the ungated register tree that a buffer drives,
+# with the late arrival at that buffer's output
+set taps {}
+set pending [list [$clock_port getNet]]
+set seen [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend pending $output
+    # Not the trunk, its delay buffers or the repeaters made here
+    if {[regexp {^clock_(trunk|port_leaf|leaf_repeater)_} [$inst getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e9} {
+      lappend taps [list $output {*}[plf_pin_position [$inst findITerm Y]] $arrival]
+    }
+  }
+}
+utl::info FLW 977 "[llength $taps] nets of the register tree to tap."
+
+# Split each block's registers into squares of PLF_PORT_LEAF_SPAN um, so
+# that no new leaf is long
+set span [expr {$::env(PLF_PORT_LEAF_SPAN) * $dbu}]
+set clusters [dict create]
+dict for {group iterms} $groups {
+  foreach iterm $iterms {
+    lassign [plf_pin_position $iterm] x y
+    dict lappend clusters [format "%s_%d_%d" $group [expr {$x / $span}] [expr {$y / $span}]] $iterm
+  }
+}
+
+# Give each cluster a leaf buffer at its centre, fed from the nearest tap
+# that leaves room for the leaf, and delay buffers in front of the leaf up
+# to the mean. A tap that is earlier costs as much as half a micron for
+# each picosecond, since every 15 ps or so takes a delay buffer.
+set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set leaf_allowance 25.0
+set moved_registers 0
+dict for {cluster iterms} $clusters {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [plf_pin_position $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set tap_net ""
+  set best 0
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y tap_arrival
+    set gap [expr {$port_mean - $leaf_allowance - $tap_arrival}]
+    if {$gap < 0} {
+      continue
+    }
+    set cost [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu + 0.5 * $gap}]
+    if {$tap_net eq "" || $cost < $best} {
+      set tap_net $net
+      set best $cost
+    }
+  }
+  if {$tap_net eq ""} {
+    utl::warn FLW 976 "No tap of the register tree is early enough for $cluster; its registers stay."
+    continue
+  }
+  set leaf_name clock_port_leaf_[string map {[ _ ] _ . _} $cluster]
+  set leaf_net [plf_trunk_buffer $leaf_name $tap_net $x $y]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr moved_registers [llength $iterms]
+  estimate_parasitics -placement
+  set leaf [$block findInst $leaf_name]
+  set added 0
+  while {1} {
+    set arrival [tcl::mathfunc::max {*}[lmap iterm $iterms {
+      get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
+    if {$arrival >= $port_mean - 8.0 || $added >= 12} {
+      break
+    }
+    set input [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $delay_master ${leaf_name}_delay_$added]
+    set output [odb::dbNet_create $block ${leaf_name}_delay_${added}_out]
+    $output setSigType CLOCK
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr added
+  }
+  utl::info FLW 984 [format "%s: %d port registers on %s from %s, %d delay buffers, latest at %.1f ps against the mean %.1f ps." \
+    $cluster [llength $iterms] $leaf_name [$tap_net getName] $added $arrival $port_mean]
+}
+utl::info FLW 980 "$moved_registers port registers on leaves of their own."
+global_connect
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_report.tcl]
 
 # Repair setup with the flow's margin and hold at both corners
 repair_timing_helper

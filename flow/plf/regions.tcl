@@ -175,6 +175,15 @@ dict for {key found} $members {
     }
   }
   set rows [lsort -unique -integer -index 0 $rows]
+  # Put the band's sides on the rows' site grid, inward. A side between two
+  # sites let the legalizer put a register one site over the edge, and the
+  # placement check then failed (DPL-0008 on u_spine.drain_peer_capture[14]
+  # in a trial).
+  set row [lindex [$block getRows] 0]
+  set origin [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  set left [expr {$origin + (($left - $origin + $site - 1) / $site) * $site}]
+  set right [expr {$origin + (($right - $origin) / $site) * $site}]
   if {$key ne "pruner"} {
     set rows [lreverse $rows]
   }
