@@ -120,7 +120,7 @@ SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-eco-plf bumps-plf
 SIGNOFF_RUNS := signoff-plf_slice signoff-plf_pruner signoff-plf
 SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
-  check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf \
+  check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf check-ir-plf \
   flat-timing trial-timing clock-report \
   shift-plf_slice shift-plf_pruner shift-plf fourstate fourstate-elaborated
 

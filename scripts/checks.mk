@@ -30,9 +30,18 @@ check-slvt-%:
 check-channels:
 	$(call checks_run,channels,PLF_CHECK_ODB=$(call checks_odb,plf) $(checks_openroad) scripts/channels.tcl)
 
+# The top's drop with each partition's current spread along its supply pins,
+# cut at the pitch of the partition's own M5 straps (1.8 um), where its grid
+# feeds the M6 straps that are its pins. It stands in for sign-off's drop
+# analysis, which puts each pin's share of a partition's current on one node.
+# It reads the instance powers of the top's sign-off run.
+IR_SPREAD_SEGMENT ?= 1.8
+check-ir-plf:
+	$(call checks_run,ir-plf,scripts/ir_spread.sh $(call checks_odb,plf) $(IR_SPREAD_SEGMENT) $(CHECKS_DIR)/ir-plf)
+
 # Every check, each run even when an earlier one fails
 CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
-  check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf fourstate fourstate-elaborated
+  check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf check-ir-plf fourstate fourstate-elaborated
 
 checks:
 	@failed=""; \
@@ -52,5 +61,6 @@ checks-bad-inputs:
 	PLF_CHECKS_OUT=$(CHECKS_DIR) tests/cases/slvt_bad_inputs.sh plf_slice $(call checks_odb,plf_slice) || failed="$$failed slvt"; \
 	PLF_CHECKS_OUT=$(CHECKS_DIR) tests/cases/channels_bad_inputs.sh $(call checks_odb,plf) || failed="$$failed channels"; \
 	PLF_CHECKS_OUT=$(CHECKS_DIR) tests/cases/fourstate_bad_model.sh || failed="$$failed fourstate"; \
+	PLF_CHECKS_OUT=$(CHECKS_DIR) tests/cases/ir_spread_bad_inputs.sh $(call checks_odb,plf) || failed="$$failed ir"; \
 	if [ -n "$$failed" ]; then echo "checks-bad-inputs: MISSED:$$failed"; exit 1; fi; \
 	echo "checks-bad-inputs: every check failed on its bad inputs"
