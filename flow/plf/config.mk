@@ -5,6 +5,11 @@ export DESIGN_NAME = plf
 export DESIGN_NICKNAME = plf
 include $(PLF_LEVEL_DIR)/../common.mk
 
+# Detailed routing is the top's longest step (1 h 28 min on 8 threads, run
+# plf-route-4), so the top runs on 12 threads, pinned, so that its runs
+# repeat. The partitions keep 8.
+export NUM_CORES = 12
+
 # Sources and constraints. The partitions are black boxes, known to
 # synthesis only by their Liberty views.
 export VERILOG_FILES = $(PLF_ROOT)/rtl/plf_pkg.sv \
