@@ -333,21 +333,33 @@ Clock
 ~~~~~
 
 ``clk`` enters at the middle of the south edge (x = 292 um, under the gap
-between slices 1 and 2) and climbs over the pruner on M7 to the channel. The
-trunk runs from there both ways along the channel on M6, about 220 um each
-way, with double width and double spacing. The double width holds on M6 and
-M7 only: M2 to M7 allow only rectangles, and a double-width wire on M4 or M5
-meets the default vias and the partitions' M5 clock pins in shapes that the
-router cannot mend (run plf-route-3), so the trunk takes double spacing
-alone there. The long nets of the register tree get double spacing. Where
-the router jogs the trunk vertically on M6 near the root, the double width
-breaks M6.W.3 (an even multiple of the minimum width across M6; two markers
-in run plf-route-4), so the rule is still to be narrowed to what the kit's
-width rules allow. The partitions' clock pins face
-the channel (slices at the middle of their south edge, the pruner on its
-north edge near x = 292 um), and the top region takes its clock at its north
-edge. SRAM clock pins join the register tree, not a tree of their own.
-``ref_clk`` enters on the west edge and stays in the top region.
+between slices 1 and 2) and climbs over the pruner on M7 to the channel.
+The trunk runs from there both ways along the channel on M6, about 220 um
+each way, with a wide wire and double spacing. The wide wire holds on M6 and M7 only: M2 to M7 allow only
+rectangles, and a wide wire on M4 or M5 meets the default vias and the
+partitions' M5 clock pins in shapes that the router cannot mend (run
+plf-route-3), so the trunk takes double spacing alone there. Its width is
+three times the minimum, not twice: the kit's rules forbid an M6 or M7 wire
+whose width is an even multiple of the minimum (M6.W.3, M7.W.3), which the
+double-width trunk broke where the router jogged it vertically on M6 (two
+markers in run plf-route-4). This departs from the double width that the
+plan first gave the trunk. The long nets of the register tree get double
+spacing.
+
+The top's port registers stand in the channel along the whole top, under
+the ports they serve, while the register tree comes from the top region in
+the west, so the tree builder left them up to 90 ps from their mean (run
+plf-route-4). After the tree is built, every port register more than 20 ps
+from the mean whose clock comes through buffers alone moves to a leaf of
+its own, fed from a nearby net of the register tree that is early enough,
+with delay buffers up to the mean. A register behind a clock gate never
+moves. Scan lockup latches that the tree hangs on a leaf more than 60 um
+away get a repeater halfway along it.
+
+The partitions' clock pins face the channel (slices at the middle of their
+south edge, the pruner on its north edge near x = 292 um), and the top
+region takes its clock at its north edge. SRAM clock pins join the register
+tree, not a tree of their own. ``ref_clk`` enters on the west edge and stays in the top region.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +367,11 @@ Power grid and IR drop
 Each partition ends its grid on M6 straps, which are its supply pins. The top
 has rails on M1 and M2 and straps on M7 (vertical), M8 and M9, and its M7
 straps reach the partitions' M6 straps through vias. The top is fed at source
-points along its M9 straps under each bump pad.
+points along its M9 straps under each bump pad. M8 and M9 carry no signal, so
+their straps are the widest that the rules allow, 2.0 um every 6 um for each
+net; M7, which the top also routes on, keeps 0.544 um every 10.8 um, since
+straps of 0.288 um every 2.7 um overflowed global routing in a trial (run
+plf-route-5).
 
 The drops of the levels add, so the 3% budget is split as 0.5% within each
 partition (3.2 mV at 0.63 V) and 2.5% for the top (15.8 mV). At an estimated
