@@ -36,7 +36,10 @@ west      ``ref_clk``, ``ref_rst_n``, ``rst_n``                  asynchronous
 Signal pins are on M5 on the north and south edges and on M4 on the west
 edge. The lookup and arrival pins of group 0 sit at the east end
 of slice 0's span, where the pruner begins. The block routes up to M7 and
-uses M7 to M9 for its supply, and it is fed from bump positions on M9.
+uses M7 to M9 for its supply, and it is fed from bump positions on M9. Its
+M8 and M9 straps are 2.0 um wide, every 6 um for each net, VDD and VSS
+alternating every 3 um; M8 and M9 carry no signal, and the bump map is
+``signoff/plf_bumps.toml`` (16 um pads at a pitch of 43.2 um).
 
 Clocks and resets
 -----------------
