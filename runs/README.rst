@@ -198,6 +198,39 @@ SRAM views are estimates.
      - 3,468 (the top's own cells)
      - \-
 
+   * - `plf-grid-1 <plf-grid-1.rst>`_
+     - 218be38, grid variants by script
+     - floorplan grid and drop analysis only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - \-
+     - \-
+
+   * - `plf_slice-route-2 <plf_slice-route-2.rst>`_
+     - 5dc57db
+     - GDS and views, SIGNOFF OPEN (clock slew at TT, 1 pin)
+     - +48.5
+     - 0
+     - +5.2 (worst)
+     - 0
+     - 0
+     - 3,718
+     - 51.3%
+
+   * - `plf-cts-2 <plf-cts-2.rst>`_
+     - 07ce8d0 and its trials, trial partition views
+     - global routing
+     - +2.2 (global route, functional mode)
+     - 0
+     - +18.6 / +9.7 (global route)
+     - 36 (M7 at 2.7 um), 11, then 0
+     - not routed
+     - see record
+     - \-
+
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run
