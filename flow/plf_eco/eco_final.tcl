@@ -1,13 +1,18 @@
 # plf final ECO on the routed, filled top
 
-# Two edits that need no new wire, so the routing stays as the router left
-# it (run plf-route-4):
+# Three edits, in this order:
 # - A net that has the name of an instance gets the suffix _out. The trunk's
 #   delay buffers of flow/plf/cts_repair.tcl were made with their output
-#   nets under their own names, which a Verilog netlist cannot hold (Yosys
-#   stops on it) and which cost those nets their parasitics in sign-off.
+#   nets under their own names in run plf-route-4, which a Verilog netlist
+#   cannot hold (Yosys stops on it) and which cost those nets their
+#   parasitics in sign-off. The clock repair now names them so, and the
+#   rename stays as a check.
 # - Each instance listed in PLF_ECO_SWAPS takes another threshold voltage of
 #   its cell, of the same footprint, to mend a hold miss that sign-off found.
+# - The signal nets of the markers that the detailed router left
+#   (PLF_ECO_DRC_REPORT) lose their wires and are routed again, with the
+#   rest of the routing fixed. In run plf-route-5 the router ended its 57
+#   passes with one spacing marker on M3 beside the grid's via stack.
 read_db $::env(PLF_ECO_SOURCE)
 set block [ord::get_db_block]
 
@@ -55,5 +60,54 @@ foreach line [split [read $swaps] \n] {
 }
 close $swaps
 
-puts "Final ECO: $renamed nets renamed, $swapped cells swapped"
+# The router's markers
+if {![file readable $::env(PLF_ECO_DRC_REPORT)]} {
+  utl::error FLW 995 "No marker report $::env(PLF_ECO_DRC_REPORT) for the final ECO."
+}
+set channel [open $::env(PLF_ECO_DRC_REPORT)]
+set markers 0
+set marker_nets {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^violation type:} $line]} {
+    incr markers
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 996 "The marker report names a net $name that the database lacks."
+      }
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        lappend marker_nets $net
+      }
+    }
+  }
+}
+close $channel
+set marker_nets [lsort -unique $marker_nets]
+puts "Final ECO: [llength $marker_nets] signal nets of $markers router markers are routed again"
+
+if {[llength $marker_nets]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  foreach net $marker_nets {
+    puts "Final ECO: net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set channel [open $drc_report]
+  set left [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$left > 0} {
+    utl::error FLW 997 "The final ECO's routing left $left markers ($drc_report)."
+  }
+  puts "Final ECO: routed again with no marker"
+}
+
+puts "Final ECO: $renamed nets renamed, $swapped cells swapped, [llength $marker_nets] nets routed again"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

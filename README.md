@@ -24,10 +24,12 @@ GDS and has had a full `signoff run` in both modes (`func`, `shift`) at every
 corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
 
 - `plf_pruner`: SIGNOFF PASS at 1.0 GHz (run `plf_pruner-route-2`).
-- `plf_slice`: SIGNOFF OPEN; every check passes but `clocks`, where three
-  clock pins are over the slew limit at the typical corner (87 ps against
-  60 ps, run `plf_slice-route-1`). Two ECO runs on the routed slice did not
-  route clean (`plf_slice-eco-1`, `plf_slice-eco-2`).
+- `plf_slice`: SIGNOFF OPEN; every check passes but `clocks`, where one
+  clock pin is over the slew limit at the typical corner (64.9 ps against
+  60 ps, run `plf_slice-route-2`, the slice rebuilt from the committed flow
+  on this machine). Two ECO runs on the routed slice of run
+  `plf_slice-route-1` did not route clean (`plf_slice-eco-1`,
+  `plf_slice-eco-2`).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF FAIL
   (run `plf-route-4`, with its final ECO). 25 checks pass, among them
   equivalence, LVS and timing in both modes at every corner. It fails `ir`:
@@ -163,13 +165,17 @@ Open, each with its reason (`signoff/pending` has the rows):
   (x = 289.7 um, y = 61.7 um). The rule allows no double width across M6.
 - Top `levels`: open while the slice is open; the pruner's own run on the
   layout that its views give the top passes.
-- The slice fails `clocks` on three clock pins (87 ps against 60 ps at the
-  typical corner): four leaves of the response stage's gated clocks each
-  reach one flop 70 to 95 um away. The clock leaf ECO
-  (`flow/common/eco_clock_leaves.tcl`) did not route clean on the routed
-  slice twice (runs `plf_slice-eco-1`, `plf_slice-eco-2`: DRT-1231 on
-  untouched pins, then 340 markers), so the slice ends on its base layout.
-- Utilization misses: slice 51.0% against 54%, pruner 31.1% against 48%. The
+- The slice fails `clocks` on one clock pin (64.9 ps against 60 ps at the
+  typical corner, `u_response.main_rsp[10]`, run `plf_slice-route-2`):
+  leaves of the response stage's gated clocks each reach one flop 70 to 95
+  um away. The clock leaf ECO (`flow/common/eco_clock_leaves.tcl`) did not
+  route clean on the routed slice of run `plf_slice-route-1` twice (runs
+  `plf_slice-eco-1`, `plf_slice-eco-2`: DRT-1231 on untouched pins, then 340
+  markers), so the slice ends on its base layout. A repeater halfway along
+  such leaves at the clock tree stage, as the top now does for its lockup
+  latches, passed the tree's repair in a scratch trial (run
+  `plf_slice-route-2`); it needs the slice, and then the top, built again.
+- Utilization misses: slice 51.3% against 54%, pruner 31.1% against 48%. The
   pruner's 48% strip did not route, with the present crossbar or with a
   narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
