@@ -48,10 +48,19 @@ for level in plf_slice plf_pruner; do
     || fail "lef: $level's abstract was not cut"
 done
 
-# Instance powers in watts, from the total_w column
-awk -F '\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; if (!column["instance"] || !column["total_w"]) exit 2; next }
-  NF { print $column["instance"], $column["total_w"] }' "$power_tsv" > "$out/power.txt" \
-  || fail "parse: $power_tsv has no instance and total_w columns"
+# Instance powers in watts, from the total_w column. The top's power run
+# gives each partition 0 W, since a partition's power is that of its own
+# sign-off run (power_mw in build/signoff/LEVEL-base/report.json), which the
+# drop analysis adds; the partitions take that power here too.
+awk -F '\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; if (!column["instance"] || !column["total_w"] || !column["cell"]) exit 2; next }
+  NF && $column["cell"] !~ /^plf_(slice|pruner)$/ { print $column["instance"], $column["total_w"] }' "$power_tsv" > "$out/power.txt" \
+  || fail "parse: $power_tsv has no instance, cell and total_w columns"
+for level in plf_slice plf_pruner; do
+  report=${PLF_IR_REPORTS:-$root/build/signoff}/$level-base/report.json
+  watts=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'] / 1000.0)" "$report" 2>/dev/null) \
+    || fail "power: no power_mw in $report"
+  awk -F '\t' -v level=$level -v watts=$watts 'NR > 1 && $2 == level { print $1, watts }' "$power_tsv" >> "$out/power.txt"
+done
 
 PLF_IR_DEF=$out/plf.def \
 PLF_IR_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $out/plf_slice.lef $out/plf_pruner.lef" \

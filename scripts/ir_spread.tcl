@@ -116,11 +116,15 @@ foreach line [split [read $channel] \n] {
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    # The layout keeps the brackets of a bus bit escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
     fail "parse: no instance $name in the layout"
   }
-  set_pdnsim_inst_power -inst $name -power $value
+  set_pdnsim_inst_power -inst [$inst getName] -power $value
   incr powered
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && $value > 0} {
     incr partitions_powered
   }
 }
@@ -132,7 +136,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$partitions == 0 || $partitions_powered != $partitions} {
-  fail "power: $partitions_powered of $partitions partitions have a power"
+  fail "power: $partitions_powered of $partitions partitions have a power above 0"
 }
 puts "Powers of $powered instances, $partitions partitions among them"
 

@@ -12,9 +12,8 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-4` (before its final ECO,
-which changes no wire), made by `make picture-plf PLF_PICTURE_STAGE=6_final
-PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
+The picture is the routed top of run `plf-route-5`, made by `make
+picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
 ## Status
@@ -31,13 +30,13 @@ corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
   `plf_slice-route-1` did not route clean (`plf_slice-eco-1`,
   `plf_slice-eco-2`).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF FAIL
-  (run `plf-route-4`, with its final ECO). 25 checks pass, among them
-  equivalence, LVS and timing in both modes at every corner. It fails `ir`:
-  counted with the partitions' power (206 mW in all), the static drop is
-  8.56% on VDD and 12.90% on VSS against 2.5%, worst inside the pruner.
-  Open with pending rows: `clocks` (port skew 90.6 ps against 50 ps, and 10
-  lockup latch clock pins at 142.5 ps against 60 ps), `drc` (2 markers of
-  one rule on the clock trunk) and `levels` (the slice is open).
+  (run `plf-route-5`, the top rebuilt with the wider M8/M9 straps and the
+  new clock repair; its sign-off run judged the routed base layout, since
+  the final ECO's reroute did not finish). Equivalence, LVS, setup at every
+  corner, port skew and power pass. It fails `slack` on hold at input ports
+  (-24.4 ps at FF, 96 endpoints), `routing` on one router marker, `clocks`
+  on two clock pins at 89.4 ps against 60 ps, and `ir` (4.99% VDD, 7.85%
+  VSS against 2.5%, with the partitions at their own runs' power).
 
 So the unit is not signed off. The figures below are from the runs named,
 and `runs/signoff.csv` holds the last recorded run of each level.
