@@ -98,8 +98,7 @@ if {[llength $marker_nets]} {
   }
   global_route -end_incremental
   set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
   set channel [open $drc_report]
   set left [regexp -all {violation type:} [read $channel]]
   close $channel
