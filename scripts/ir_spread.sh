@@ -68,7 +68,7 @@ PLF_IR_LIBS="$(ls "$platform"/lib/NLDM/*_TT_*.lib* | tr '\n' ' ')" \
 PLF_IR_POWER=$out/power.txt \
 PLF_IR_SOURCES=$root/signoff/plf_bumps.toml \
 PLF_IR_RES=$root/scripts/ir_spread_res.txt \
-PLF_IR_SUPPLY=0.7 PLF_IR_LIMIT=$limit PLF_IR_SIZE=${PLF_IR_SIZE:-0.4} PLF_IR_OUT=$out \
+PLF_IR_SUPPLY=0.7 PLF_IR_LIMIT=$limit PLF_IR_SIZE=${PLF_IR_SIZE:-2.0} PLF_IR_OUT=$out \
   openroad -no_init -no_splash -threads 4 -exit "$root/scripts/ir_spread.tcl" > "$out/ir.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL) ' "$out/ir.log" || fail "ir: no verdict in $out/ir.log"

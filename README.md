@@ -43,7 +43,7 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +7.5 ps, top +24.9 ps (by the partitions' views) and +1.7 ps flat; hold at FF: +2.3, +3.8, +1.1 ps, and +0.8 ps flat | `plf_pruner-route-2`, `plf_slice-route-1`, `plf-route-4`; flat: `make flat-timing` |
+| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +48.5 ps, top met at every corner (by the partitions' views); hold: pruner +2.3 ps, slice +5.2 ps, top -24.4 ps at FF on input ports; flat timing not run on these layouts | `plf_pruner-route-2`, `plf_slice-route-2`, `plf-route-5` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -54,7 +54,7 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 | Utilization, slice and pruner | 54% and 48% | 51.0% and 31.1% | own check on the final databases |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-4` |
 | SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner, 1.03% top | own check on the final databases |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 8.56% VDD and 12.90% VSS with the partitions' power (0.81% with its own cells alone) | signoff `ir` |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS with the partitions' power (`plf-route-5`) | signoff `ir` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
@@ -136,32 +136,40 @@ Closed:
 Open, each with its reason (`signoff/pending` has the rows):
 
 - Top `ir`: with each partition counted at the power of its own run (4 x
-  30.8 mW slices, 74.5 mW pruner), the static drop is 8.56% on VDD and
-  12.90% on VSS against 2.5%, worst inside the pruner's outline at (353.8,
-  31.1) um. The analysis puts each partition's whole current into the top's
-  grid at one node; the top's own cells near the pruner's node read 3.0%.
-  Run plf-grid-1 rebuilt the grid alone on the floorplan: M8 and M9 straps
-  of 2.0 um every 6 um and M7 straps of 0.288 um every 2.7 um bring the
-  figure to 18.3 mV (2.6%) on VDD and 34.1 mV (4.9%) on VSS. That grid is
-  not yet in `flow/plf/pdn.tcl`, because its M7 share has not been judged
-  at global routing.
-
-- Top `clocks`, port skew: the heartbeat capture registers of the event
-  blocks get the clock up to 90.6 ps after the mean of the 141 port
-  registers (`u_events3.hb_peer_capture[2]` at 0.602 ns against 0.512 ns at
-  SS; 13 registers over 50 ps). In sta on sign-off's netlist the four event
-  blocks' capture registers come in four steps, `u_events0` earliest and
-  `u_events3` latest, so the tree builder has not balanced them against the
-  rest. The fix is in the top's clock tree stage and needs the top routed
-  again (about two hours).
-- Top `clocks`, slew: ten clock pins of scan lockup latches at partition
-  boundaries read up to 142.5 ps against 60 ps at TT. The latches stand in
-  the channel, and the tree builder hung them on leaves of the top region or
-  of gated clocks up to 150 um away. The same clock leaf ECO that did not
-  route clean on the slice would apply.
-- Top `drc`: two markers of M6.W.3 (vertical M6 width an even multiple of
-  the minimum) where the double-width trunk jogs on M6 near the root
-  (x = 289.7 um, y = 61.7 um). The rule allows no double width across M6.
+  30.9 mW slices, 74.5 mW pruner), the static drop is 4.99% on VDD (34.9
+  mV) and 7.85% on VSS (55.0 mV) against 2.5% (run `plf-route-5`), worst at
+  the pruner's node at (353.8, 31.1) um; 8.56% and 12.90% before the M8 and
+  M9 straps were widened to 2.0 um every 6 um. The analysis puts each of a
+  partition's supply pin shapes' share of its current on one node. Denser
+  M7 straps (0.288 um every 2.7 um) would halve the rest by run
+  `plf-grid-1`'s estimate, but overflowed global routing (run `plf-cts-2`).
+  The project's own check with each partition's current spread along its
+  pins (`make check-ir-plf`, `scripts/ir_spread.sh`) was written and, on
+  the floorplan of a trial, read 12.8 mV on VSS with the pins cut against
+  54.9 mV whole; on the routed top of run `plf-route-5` it reads about 342
+  mV at (502, 66) um in the channel whether the pins are cut or whole, far
+  from sign-off's 34.9 mV, so it does not yet model the routed layout (read
+  back from DEF) and stands in for nothing. Its bad-input cases
+  (`tests/cases/ir_spread_bad_inputs.sh`) have not been run.
+- Top `slack`: hold misses at input ports into the top's port registers in
+  both modes (-26.7 ps at SS, -20.3 ps at TT, -24.4 ps at FF on 96
+  endpoints, run `plf-route-5`). Sign-off's port budgets count from a
+  reference register that the SDC picks at each reading, and the flow's
+  hold repair ran on the SDC as read before the clock repair moved the port
+  registers; the SDC is to be read again after the move, and the top built
+  again from its clock tree.
+- Top `routing`: one M3 spacing marker beside the grid's via stack
+  (`VSS` and `net8782` at (45.84, 10.24) um) that the detailed router left
+  after 57 passes. The final ECO's reroute of that net did not finish its
+  first pass over the filled layout (277 markers found) and was stopped,
+  so sign-off judged the base layout.
+- Top `clocks`, slew: two clock pins at 89.4 ps against 60 ps at TT
+  (`u_spine.upd_epoch[15]` the worst, run `plf-route-5`). The lockup
+  latches of run `plf-route-4` now have repeaters and pass, and port skew
+  passes at every corner.
+- Top `drc`: the sign-off run of `plf-route-5` had not finished `drc` at
+  this landing; the trunk's wide wire is now three times the minimum width,
+  which the rule M6.W.3 that broke in run `plf-route-4` allows.
 - Top `levels`: open while the slice is open; the pruner's own run on the
   layout that its views give the top passes.
 - The slice fails `clocks` on one clock pin (64.9 ps against 60 ps at the
