@@ -120,11 +120,16 @@ Closed:
   rates at 4.00, 100% of lines and branches at every level). The bench now
   requires ERROR on every unmapped word, as the specification does.
 - The pruner, signed off at 1.0 GHz on its 52.92 um strip.
-- Every level routed to GDS with a full `signoff run` in both modes; the top
-  routed clean by the router (run `plf-route-4`), with equivalence, LVS,
-  timing at every corner in both modes and power passing in its sign-off
-  run.
-- The project's own checks on the final databases: the scan shift
+- Every level routed to GDS with a full `signoff run` in both modes: the
+  partitions on their layouts of runs `plf_slice-route-2` and
+  `plf_pruner-route-2`, the top on run `plf-route-5` (equivalence, LVS,
+  setup at every corner, port skew and power pass). Run `plf-route-4`, the
+  top before the new grid and clock repair, routed clean with timing passing
+  in both modes.
+- The project's own checks, on the final databases of runs
+  `plf_slice-route-1`, `plf_pruner-route-2` and `plf-route-4` (not yet run
+  again on runs `plf_slice-route-2` and `plf-route-5`, apart from the
+  utilization and SLVT checks of the partitions): the scan shift
   simulation (every chain of the routed pruner and slice, and the top's nine
   chains through the routed partitions), the four-state simulation of the
   top, flat timing across the hierarchy (both corners, both modes, no
