@@ -51,9 +51,9 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 | Slice cells (synthesis, 96 entries) | about 19,000 | 21,922 | `plf_slice-place-2` |
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
-| Utilization, slice and pruner | 54% and 48% | 51.0% and 31.1% | own check on the final databases |
+| Utilization, slice and pruner | 54% and 48% | 51.3% and 31.1% | own check on the final databases |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-4` |
-| SLVT share | at most 28% (24% in the base) | 0.74% slice, 0.81% pruner, 1.03% top | own check on the final databases |
+| SLVT share | at most 28% (24% in the base) | 0.70% slice, 0.81% pruner, 1.03% top (`plf-route-4`) | own check on the final databases |
 | Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS with the partitions' power (`plf-route-5`) | signoff `ir` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
