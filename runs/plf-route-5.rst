@@ -71,7 +71,16 @@ Sign-off
 ``signoff run signoff/plf.toml -D results=build/plf/results/asap7/plf/base
 --out build/signoff/plf-route5-base`` (the routed base layout; the bump map
 written again by ``make bumps-plf`` from it: 21 pads on each net, 549 and
-567 feed points). Checks read so far:
+567 feed points)::
+
+  SIGNOFF FAIL plf-base (not signed off): 23 passed; failed: routing, drc,
+  slack, clocks, record; open: ir, levels; not applicable: frozen, antenna,
+  rebuilt, faults
+  figures: ... synth_cells=20127 ... cell_area_um2=3425.8
+  wire_length_um=3.3517e+05 power_mw=206.1 period_ns=1
+  setup_slack_ns=0.005251 hold_slack_ns=-0.026685 timed_endpoints=18042
+
+The checks:
 
 - ``slack`` FAIL on hold only, in both modes, all at input ports into the
   top's port registers: -26.7 ps at SS (17 endpoints), -20.3 ps at TT (34),
@@ -91,6 +100,13 @@ written again by ``make bumps-plf`` from it: 21 pads on each net, 549 and
 - ``ir``: 4.99% on VDD (34.9 mV) and 7.85% on VSS (55.0 mV) against 2.5%,
   at the pruner's node at (353.8, 31.1) um, as run plf-grid-1 estimated for
   this grid (35.9 and 54.9 mV); 8.56% and 12.90% in run plf-route-4.
+- ``drc`` FAIL only on the stale pending row of M6.W.3: the trunk at three
+  times the minimum width breaks no width rule (177 of 885 windows drawn),
+  and the row is removed.
+- ``record`` FAIL against run plf-route-4's figures (hold slack, wire
+  length); the figures were not recorded, since this run's layout is not
+  the final ECO's.
+- ``levels`` OPEN while the slice is open.
 - Passed: lock, placement, size, structure, design, equiv, parasitics,
   electrical, corners, bench, macros, gatesim, power, rtl, coverage,
-  exceptions, constrained, sdc, mutants.
+  exceptions, constrained, sdc, mutants, goals. Setup slack is +5.3 ps.

@@ -33,7 +33,7 @@ corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
   (run `plf-route-5`, the top rebuilt with the wider M8/M9 straps and the
   new clock repair; its sign-off run judged the routed base layout, since
   the final ECO's reroute did not finish). Equivalence, LVS, setup at every
-  corner, port skew and power pass. It fails `slack` on hold at input ports
+  corner (+5.3 ps), port skew, the deck's DRC and power pass. It fails `slack` on hold at input ports
   (-24.4 ps at FF, 96 endpoints), `routing` on one router marker, `clocks`
   on two clock pins at 89.4 ps against 60 ps, and `ir` (4.99% VDD, 7.85%
   VSS against 2.5%, with the partitions at their own runs' power).
@@ -172,9 +172,6 @@ Open, each with its reason (`signoff/pending` has the rows):
   (`u_spine.upd_epoch[15]` the worst, run `plf-route-5`). The lockup
   latches of run `plf-route-4` now have repeaters and pass, and port skew
   passes at every corner.
-- Top `drc`: the sign-off run of `plf-route-5` had not finished `drc` at
-  this landing; the trunk's wide wire is now three times the minimum width,
-  which the rule M6.W.3 that broke in run `plf-route-4` allows.
 - Top `levels`: open while the slice is open; the pruner's own run on the
   layout that its views give the top passes.
 - The slice fails `clocks` on one clock pin (64.9 ps against 60 ps at the
