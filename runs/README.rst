@@ -231,6 +231,23 @@ SRAM views are estimates.
      - see record
      - \-
 
+   * - `plf-route-5 <plf-route-5.rst>`_
+     - 609a088, final ECO of 65ff017 (stopped)
+     - GDS (base layout), SIGNOFF FAIL (hold at input ports, one router marker, clock slew; open: ir, levels)
+     - +5.3
+     - 0
+     - -26.7 / -24.4 (input ports)
+     - 0
+     - 1 router marker; deck clean
+     - 3,426 (the top's own cells)
+     - \-
+
+
+The own checks' runs on the routed layouts are recorded apart:
+`trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
+and `trial-0.9615-3 <trial-0.9615-3.rst>`_ (trial timing at 0.9615 ns,
+with flat timing, clock report, shift simulation and layout checks in the
+third).
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

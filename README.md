@@ -43,7 +43,7 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +48.5 ps, top met at every corner (by the partitions' views); hold: pruner +2.3 ps, slice +5.2 ps, top -24.4 ps at FF on input ports; flat timing not run on these layouts | `plf_pruner-route-2`, `plf_slice-route-2`, `plf-route-5` |
+| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +48.5 ps, top +5.3 ps (by the partitions' views) and -17.1 ps flat (one lockup latch path); hold: pruner +2.3 ps, slice +5.2 ps, top -24.4 ps at FF on input ports (-13.9 ps flat) | `plf_pruner-route-2`, `plf_slice-route-2`, `plf-route-5`; flat: `trial-0.9615-3` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -52,13 +52,13 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
 | Utilization, slice and pruner | 54% and 48% | 51.3% and 31.1% | own check on the final databases |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-4` |
-| SLVT share | at most 28% (24% in the base) | 0.70% slice, 0.81% pruner, 1.03% top (`plf-route-4`) | own check on the final databases |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-5` |
+| SLVT share | at most 28% (24% in the base) | 0.70% slice, 0.81% pruner, 1.24% top | own check on the final databases |
 | Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS with the partitions' power (`plf-route-5`) | signoff `ir` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing at 0.9615 ns | count failing endpoints | alone: slice 1 (-31.0 ps), pruner 0 (+23.5 ps); flat: 11 in all (-25.7 ps), top's own logic 2 | `trial-0.9615-2` |
+| Trial timing at 0.9615 ns | count failing endpoints | alone: slice 0 (+10.0 ps), pruner 0 (+23.5 ps); flat: 8 in all (-36.3 ps), top's own logic 3 | `trial-0.9615-3` |
 | ECO revision | 1.04 GHz, at most 4% of instances changed | not started | |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
@@ -127,9 +127,12 @@ Closed:
   top before the new grid and clock repair, routed clean with timing passing
   in both modes.
 - The project's own checks, on the final databases of runs
-  `plf_slice-route-1`, `plf_pruner-route-2` and `plf-route-4` (not yet run
-  again on runs `plf_slice-route-2` and `plf-route-5`, apart from the
-  utilization and SLVT checks of the partitions): the scan shift
+  `plf_slice-route-1`, `plf_pruner-route-2` and `plf-route-4`; on the
+  layouts of runs `plf_slice-route-2` and `plf-route-5`, the trial timing,
+  flat timing, clock report, the top's shift simulation, and the channel,
+  utilization and SLVT checks ran again (`runs/trial-0.9615-3.rst`; flat
+  timing now fails, see below), and the partitions' shift simulations and
+  the four-state simulation did not: the scan shift
   simulation (every chain of the routed pruner and slice, and the top's nine
   chains through the routed partitions), the four-state simulation of the
   top, flat timing across the hierarchy (both corners, both modes, no
@@ -189,9 +192,13 @@ Open, each with its reason (`signoff/pending` has the rows):
   narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
   at 54% is 61 um tall and the pruner strip that routes is 52.92 um tall.
-- The slice kept only 7.5 ps of its 40 ps setup margin through detailed
-  routing, and one endpoint fails at 0.9615 ns; the top has +24.9 ps by the
-  partitions' views and +1.7 ps flat.
+- Flat timing of the layouts of run `plf-route-5` (`trial-0.9615-3`): at
+  1.0 GHz one setup endpoint fails by -17.1 ps, the half-cycle path from a
+  scan lockup latch into `u_slice3`'s scan input, since the latches now
+  open later behind their clock repeaters; hold fails at the top's input
+  ports (-13.9 ps) and by -0.7 ps on the slices' north request header into
+  their skid registers. At 0.9615 ns both partitions meet timing alone and
+  8 endpoints fail flat.
 - Sizes over the estimates: slice 21,922 cells at the smallest accepted
   table, top 20,132 against 12,000 (`signoff/pending`).
 - Two mutants of the default draw survive, and three of the draw with
