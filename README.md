@@ -156,8 +156,9 @@ Open, each with its reason (`signoff/pending` has the rows):
   the floorplan of a trial, read 12.8 mV on VSS with the pins cut against
   54.9 mV whole; on the routed top of run `plf-route-5` it reads about 342
   mV at (502, 66) um in the channel whether the pins are cut or whole, far
-  from sign-off's 34.9 mV, so it does not yet model the routed layout (read
-  back from DEF) and stands in for nothing. Its bad-input cases
+  from sign-off's 34.9 mV (the same when the database is read directly,
+  without DEF), so it does not yet model the routed layout and stands in
+  for nothing. Its bad-input cases
   (`tests/cases/ir_spread_bad_inputs.sh`) have not been run.
 - Top `slack`: hold misses at input ports into the top's port registers in
   both modes (-26.7 ps at SS, -20.3 ps at TT, -24.4 ps at FF on 96
