@@ -57,6 +57,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold at the inputs. Timed flat with the top, hold into the north header's
+# skid registers read 6 ps worse than in the slice's own run (-0.7 ps at the
+# fast corner, run trial-0.9615-3), since the top's paths count from its own
+# registers. The flow mode has the inputs arrive 8 ps early, so that repair
+# leaves that margin; the sign-off modes keep 0.
+set input_hold [expr {$mode eq "flow" ? -8 : 0}]
+
 set north_inputs [get_ports {pg_req_valid pg_req_hdr[*] pg_rsp_ready}]
 set north_outputs [get_ports {pg_req_ready pg_rsp_valid pg_rsp_hdr[*]}]
 set south_inputs [get_ports {xb_req_ready xb_rsp_valid xb_rsp_hdr[*]}]
@@ -85,20 +92,20 @@ if {$mode eq "shift"} {
 }
 
 set_input_delay {*}$outside -max $north_budget $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min $input_hold $north_inputs
 set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 set_input_delay {*}$outside -max $south_budget $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
+set_input_delay {*}$outside -min $input_hold $south_inputs
 set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 set_input_delay {*}$outside -max $channel_budget $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
+set_input_delay {*}$outside -min $input_hold $channel_inputs
 set_output_delay {*}$outside -max $channel_budget $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
 # Budget the scan controls, constant in func and shift and timed in the flow
 set_input_delay {*}$outside -max $channel_budget $scan_controls
-set_input_delay {*}$outside -min 0 $scan_controls
+set_input_delay {*}$outside -min $input_hold $scan_controls

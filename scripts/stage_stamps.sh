@@ -35,10 +35,19 @@ inputs() {
           "$root"/build/plf_pruner/views/*.lef "$root"/build/plf_pruner/views/*.lib
       fi ;;
     2)
-      ls "$root"/flow/$level/*.tcl
+      # The level's own scripts, but for its clock tree scripts (stage 4)
+      ls "$root"/flow/$level/*.tcl | grep -v '/cts_[^/]*\.tcl$'
       echo "$root"/flow/common/{scan_swap,layer_rc,tapcell,partition_pdn,pin_rows}.tcl ;;
     3) echo "$root"/flow/common/{place_repair,connect_supplies,scan_stitch}.tcl ;;
-    4) ls "$root"/flow/common/cts_*.tcl ;;
+    4)
+      ls "$root"/flow/common/cts_*.tcl
+      # The level's own clock tree scripts, and the common scripts that they
+      # source
+      for file in "$root"/flow/$level/cts_*.tcl; do
+        [ -e "$file" ] || continue
+        echo "$file"
+        grep -o 'PLF_COMMON)/[a-z_]*\.tcl' "$file" | sed "s|PLF_COMMON)|$root/flow/common|" | grep -v '/cts_[^/]*\.tcl$' || true
+      done ;;
     5) echo "$root/flow/common/route_gate.tcl" ;;
     6) echo "$root/flow/common/route_report.tcl" ;;
     7) echo "$root/flow/common/eco_clock_leaves.tcl" "$root/flow/common/views.tcl" "$root/scripts/gds_prefix.py" ;;

@@ -31,3 +31,14 @@ export MACRO_PLACEMENT_TCL = $(PLF_LEVEL_DIR)/macros.tcl
 # clock, so its chains need no lockup latches.
 export POST_GLOBAL_PLACE_TCL = $(PLF_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+
+# Clock tree: a repeater halfway along each leaf that reaches a register more
+# than PLF_LEAF_REACH um from its driver, before the common repair
+export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
+export PLF_LEAF_REACH = 60
+export PLF_LEAF_REPEATER = BUFx4_ASAP7_75t_R
+
+# Detailed routing is the slice's longest step (2 h 26 min on 8 threads, run
+# plf_slice-route-2), so it runs on 12 threads, pinned, so that its runs
+# repeat. The pruner keeps 8.
+export NUM_CORES = 12
