@@ -58,6 +58,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set reference_outside [at_mean_arrival ref_clk]
 
+# Hold at the inputs. The budgets count from the register nearest the mean
+# arrival when the SDC is read, which the flow reads on estimated wires and
+# sign-off on the extracted ones, and flat timing adds a few picoseconds on
+# the partitions' side. The flow mode has the inputs arrive 10 ps early, so
+# that repair leaves that margin; the sign-off modes keep 0.
+set input_hold [expr {$mode eq "flow" ? -10 : 0}]
+
 set north_inputs [get_ports {pg?_req_valid pg?_req_hdr[*] pg?_rsp_ready}]
 set north_outputs [get_ports {pg?_req_ready pg?_rsp_valid pg?_rsp_hdr[*]}]
 set event_inputs [get_ports {link_up[*] hb?_valid hb?_peer[*]}]
@@ -95,42 +102,42 @@ if {$mode eq "shift"} {
 
 # North port groups
 set_input_delay {*}$outside -max $north_budget $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min $input_hold $north_inputs
 set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # Link status and heartbeat events
 set_input_delay {*}$outside -max $event_budget $event_inputs
-set_input_delay {*}$outside -min 0 $event_inputs
+set_input_delay {*}$outside -min $input_hold $event_inputs
 
 # South crossbar, lookups and reductions
 set_input_delay {*}$outside -max $south_budget $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
+set_input_delay {*}$outside -min $input_hold $south_inputs
 set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # AHB-Lite and interrupt
 set_input_delay {*}$outside -max $management_budget $management_inputs
-set_input_delay {*}$outside -min 0 $management_inputs
+set_input_delay {*}$outside -min $input_hold $management_inputs
 set_output_delay {*}$outside -max $management_budget $management_outputs
 set_output_delay {*}$outside -min 0 $management_outputs
 
 # Fabric scan chains
 set_input_delay {*}$outside -max $scan_budget $fabric_scan_inputs
-set_input_delay {*}$outside -min 0 $fabric_scan_inputs
+set_input_delay {*}$outside -min $input_hold $fabric_scan_inputs
 set_output_delay {*}$outside -max $scan_budget $fabric_scan_outputs
 set_output_delay {*}$outside -min 0 $fabric_scan_outputs
 
 # Reference scan chain
 set_input_delay {*}$reference_outside -max $reference_scan_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$reference_outside -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$reference_outside -min $input_hold [get_ports {scan_in[8]}]
 set_output_delay {*}$reference_outside -max $reference_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$reference_outside -min 0 [get_ports {scan_out[8]}]
 
 # Scan controls are constant in func and shift, and need a budget only in the flow
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max $scan_budget $scan_controls
-  set_input_delay {*}$outside -min 0 $scan_controls
+  set_input_delay {*}$outside -min $input_hold $scan_controls
 }
 
 # Resets. Each reset pin is asserted asynchronously and reaches only the two

@@ -353,8 +353,27 @@ plf-route-4). After the tree is built, every port register more than 20 ps
 from the mean whose clock comes through buffers alone moves to a leaf of
 its own, fed from a nearby net of the register tree that is early enough,
 with delay buffers up to the mean. A register behind a clock gate never
-moves. Scan lockup latches that the tree hangs on a leaf more than 60 um
-away get a repeater halfway along it.
+moves.
+
+The scan lockup latches at the partitions take their clock from a lockup
+leaf of each partition: five delay buffers behind the partition's trunk
+leaf, in the channel beside its clock and scan pins. A latch that feeds a
+partition's scan input stands there already; one that a partition's scan
+output feeds and that feeds the top moves there. The latch then opens at
+about 400 ps at the slow corner, after the data from the partition's scan
+output or from a top register has arrived, and before the half cycle that
+the next element needs. Left to the tree builder, the latches hung on
+leaves up to 150 um away (clock slew 142.5 ps, run plf-route-4), and one
+leaf opened its latch so late that the half-cycle path into u_slice3's scan
+input missed setup by 17.1 ps in flat timing (run trial-0.9615-3).
+
+At every level, each register that lies more than 60 um from the driver of
+its clock net moves behind a repeater halfway along the wire
+(``flow/common/clock_leaf_repeaters.tcl``), on the same net, so that only
+its latency changes by one buffer. Leaves of the slice's gated response
+clocks reached single flops 70 to 95 um away (64.9 ps of clock slew against
+60 ps, run plf_slice-route-2), and a leaf of the top's register tree ran
+133 um along the channel's register band (89.4 ps, run plf-route-5).
 
 The partitions' clock pins face the channel (slices at the middle of their
 south edge, the pruner on its north edge near x = 292 um), and the top

@@ -84,11 +84,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # is built, because the tree builder balances their insertion delay with long
 # strings of delay buffers (2.5 ns of them in a trial). The repair script then
 # feeds them through a buffered trunk in the channel, whose long nets take a
-# rule of double width and spacing.
+# rule of triple width and double spacing.
 export PRE_CTS_TCL = $(PLF_LEVEL_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
 # The repair script also puts a repeater halfway along a leaf that reaches a
-# scan lockup latch more than PLF_LEAF_REACH um away, and moves port
+# register more than PLF_LEAF_REACH um away, and moves port
 # registers clocked more than PLF_PORT_SKEW_TARGET ps from their mean onto
 # leaves of their own, each over at most PLF_PORT_LEAF_SPAN um square.
 # Sign-off allows 30 ps from the mean.
@@ -96,6 +96,9 @@ export PLF_LEAF_REACH = 60
 export PLF_LEAF_REPEATER = BUFx4_ASAP7_75t_R
 export PLF_PORT_SKEW_TARGET = 20
 export PLF_PORT_LEAF_SPAN = 40
+# The scan lockup latches at the partitions take their clock from a lockup
+# leaf of PLF_LOCKUP_DELAY buffers behind the partition's trunk leaf.
+export PLF_LOCKUP_DELAY = 5
 
 # Final report. The drop estimate gives each partition its estimated power,
 # 3 mW for each SRAM included, and feeds the grid from bumps on M9. The bump

@@ -137,66 +137,123 @@ foreach net $::plf_trunk {
 foreach net $long_nets {
   assign_ndr -ndr clock_spaced -net [$net getName]
 }
-utl::info FLW 981 "Trunk of clk: $trunk_count nets on the double-width rule, [llength $long_nets] long nets of the register tree on the double-spacing rule."
+utl::info FLW 981 "Trunk of clk: $trunk_count nets on the triple-width rule, [llength $long_nets] long nets of the register tree on the double-spacing rule."
 
-# Put a repeater halfway along each clock leaf that reaches a scan lockup
-# latch more than PLF_LEAF_REACH um from its buffer. The latches stand beside
-# the partition scan inputs that they feed, and the tree builder hung some of
-# them on leaves of the top region or of the configuration bus's gated
-# clocks, up to 150 um away, whose far end broke the clock slew limit (run
-# plf-route-4). The latch stays on its own leaf, gated or not, behind the
-# repeater, so that only its latency changes, by one buffer.
+# Clock the scan lockup latches at the partitions from a lockup leaf of the
+# partition: PLF_LOCKUP_DELAY buffers behind the partition's trunk leaf,
+# beside it. A latch that feeds a partition's scan input takes that
+# partition's lockup leaf, where it stands already (cts_prepare.tcl); one
+# that a partition's scan output feeds and that feeds the top takes the
+# source partition's and moves beside it. Left to the tree builder, the
+# latches hung on leaves of the top's register tree or its gated clocks up to
+# 150 um away, whose far ends broke the clock slew limit (run plf-route-4),
+# and one such leaf opened its latch at 662 ps, so late that the half-cycle
+# path into u_slice3's scan input missed setup by 17.1 ps in flat timing
+# (run trial-0.9615-3). On the trunk leaf itself (about 260 ps at the slow
+# corner) a latch opens before the data from a partition's scan output
+# arrives (500 ps after the partition's clock pin in its view, and 58 ps of
+# wire to the next partition), and passes it on by borrowing time, which
+# the repair with its setup margin chases; with three delay buffers it
+# still borrowed 3 ps (trials). With five, at
+# about 400 ps, the data waits at the latch before it opens, the half-cycle
+# path into the next element keeps about 300 ps in hand, and the latch
+# still opens after the partition's and the top's registers have captured
+# (hold).
 proc plf_pin_position {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set reach_limit [expr {$::env(PLF_LEAF_REACH) * $dbu}]
-set repeater_master [[ord::get_db] findMaster $::env(PLF_LEAF_REPEATER)]
-if {$repeater_master eq "NULL"} {
-  utl::error FLW 987 "No master $::env(PLF_LEAF_REPEATER) for the clock leaf repeaters."
+# The partition that drives a net, or that a net drives, through buffers
+proc plf_net_partition {net direction} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {$direction eq "driver" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [$inst findITerm [expr {$direction eq "driver" ? "A" : "Y"}]]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
 }
-set repeaters 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net in $::plf_trunk} {
-    continue
+proc plf_lockup_leaf {partition} {
+  set block [ord::get_db_block]
+  set name clock_lockup_[$partition getName]
+  set buffer [$block findInst ${name}_[expr {$::env(PLF_LOCKUP_DELAY) - 1}]]
+  if {$buffer ne "NULL"} {
+    return [[$buffer findITerm Y] getNet]
   }
-  set driver ""
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
-      lappend far $iterm
-    }
+  set leaf [$block findInst clock_trunk_[$partition getName]]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 907 "No trunk leaf for [$partition getName]."
   }
-  if {$driver eq "" || ![llength $far]} {
-    continue
-  }
-  lassign [plf_pin_position $driver] driver_x driver_y
-  foreach sink $far {
-    lassign [plf_pin_position $sink] x y
-    set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$reach <= $reach_limit} {
-      continue
-    }
-    set name clock_leaf_repeater_$repeaters
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    set output [odb::dbNet_create $block ${name}_out]
+  set net [[$leaf findITerm Y] getNet]
+  lassign [$leaf getLocation] x y
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  for {set index 0} {$index < $::env(PLF_LOCKUP_DELAY)} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_out]
     $output setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $output
-    $sink disconnect
-    $sink connect $output
-    $repeater setLocation [expr {($driver_x + $x) / 2 - [$repeater_master getWidth] / 2}] \
-      [expr {($driver_y + $y) / 2 - [$repeater_master getHeight] / 2}]
-    $repeater setPlacementStatus PLACED
-    utl::info FLW 988 [format "%s/%s is %.1f um from its leaf buffer on %s: repeater %s halfway." \
-      [[$sink getInst] getName] [[$sink getMTerm] getName] [expr {double($reach) / $dbu}] [$net getName] $name]
-    incr repeaters
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x + ($index + 1) * [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    lappend ::plf_lockup_nets $output
+    set net $output
   }
+  return $net
 }
-utl::info FLW 989 "$repeaters clock leaf repeaters for lockup latches."
-global_connect
+set ::plf_lockup_nets {}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set partition [plf_net_partition [[$inst findITerm Q] getNet] load]
+  set move 0
+  if {$partition eq ""} {
+    set partition [plf_net_partition [[$inst findITerm D] getNet] driver]
+    set move 1
+  }
+  if {$partition eq ""} {
+    continue
+  }
+  set leaf_net [plf_lockup_leaf $partition]
+  set clock_iterm [$inst findITerm CLK]
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $leaf_net
+  if {$move} {
+    set leaf [$block findInst clock_trunk_[$partition getName]]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $inst setLocation $leaf_x [expr {$leaf_y + [[$leaf getMaster] getHeight]}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 908 [format "%s takes its clock from the lockup leaf %s of %s%s, in place of %s." \
+    [$inst getName] [$leaf_net getName] [$partition getName] [expr {$move ? " and moves beside it" : ""}] \
+    [$old_net getName]]
+  incr rehung
+}
+utl::info FLW 909 "$rehung lockup latches on the lockup leaves of the partitions."
+
+# Put a repeater halfway along each clock leaf that reaches a register more
+# than PLF_LEAF_REACH um from its driver. Besides the lockup latches, leaves
+# of the register tree ran along the channel's register bands: one leaf
+# buffer at x = 386 um clocked registers from x = 355 to 488 um, and its far
+# end was at 89.4 ps against the 60 ps slew limit (u_spine.upd_epoch[15],
+# run plf-route-5). The trunk is left as it is.
+set ::plf_leaf_skip_nets [concat $::plf_trunk $::plf_lockup_nets]
+source $::env(PLF_COMMON)/clock_leaf_repeaters.tcl
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival
@@ -374,8 +431,9 @@ while {[llength $pending]} {
       continue
     }
     lappend pending $output
-    # Not the trunk, its delay buffers or the repeaters made here
-    if {[regexp {^clock_(trunk|port_leaf|leaf_repeater)_} [$inst getName]]} {
+    # Not the trunk, its delay buffers, the lockup leaves or the repeaters
+    # made here
+    if {[regexp {^clock_(trunk|port_leaf|leaf_repeater|lockup)_} [$inst getName]]} {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
@@ -465,7 +523,49 @@ dict for {cluster iterms} $clusters {
     $cluster [llength $iterms] $leaf_name [$tap_net getName] $added $arrival $port_mean]
 }
 utl::info FLW 980 "$moved_registers port registers on leaves of their own."
+
+# Remove the clock buffers that the moves above left without a load, such as
+# a repeater whose registers all went to a port leaf, and the nets they
+# drove, up the tree while a buffer's input net is left without a load too
+set removed 0
+set pending [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]] || $driver eq ""
+      || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  utl::info FLW 910 "[$inst getName] drives no load and is removed with [$net getName]."
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend pending $input
+  }
+}
+utl::info FLW 913 "$removed clock buffers without a load removed."
 global_connect
+estimate_parasitics -placement
+
+# Read the constraints again, because the port budgets count from the
+# register nearest the mean clock arrival, picked as the SDC is read, and
+# the moves above changed the arrivals. The hold repair of run plf-route-5
+# ran on the reading before the moves, and sign-off, which reads the SDC on
+# the final tree, found hold misses of up to -26.7 ps at input ports.
+puts "Reading $::env(PLF_SDC) in mode $::env(PLF_SDC_MODE) again"
+read_sdc $::env(PLF_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 
