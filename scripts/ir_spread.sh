@@ -4,7 +4,8 @@
 # Usage: scripts/ir_spread.sh DATABASE SEGMENT_UM OUT
 #
 # Writes the top's routed DATABASE as DEF, cuts the supply pins of the
-# partitions' abstracts (build/LEVEL/views) into pieces of SEGMENT_UM
+# partitions' abstracts (build/LEVEL/views, or PLF_IR_VIEWS/LEVEL/views)
+# into pieces of SEGMENT_UM
 # (scripts/ir_spread_lef.py; 0 leaves them whole, as sign-off's analysis
 # reads them), takes each instance's power from the top's sign-off run
 # (build/signoff/plf-base/power/instances.tsv, or PLF_IR_POWER_TSV), the
@@ -17,6 +18,7 @@ database=${1:?database}
 segment=${2:?segment in um}
 out=${3:?output folder}
 power_tsv=${PLF_IR_POWER_TSV:-$root/build/signoff/plf-base/power/instances.tsv}
+views=${PLF_IR_VIEWS:-$root/build}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$out"
 
@@ -26,7 +28,7 @@ fail() {
 }
 
 for file in "$database" "$power_tsv" "$root/signoff/plf_bumps.toml" "$root/signoff/plf.limits.toml" \
-    "$root/build/plf_slice/views/plf_slice.lef" "$root/build/plf_pruner/views/plf_pruner.lef"; do
+    "$views/plf_slice/views/plf_slice.lef" "$views/plf_pruner/views/plf_pruner.lef"; do
   [ -r "$file" ] || fail "file: $file can't be read"
 done
 
@@ -44,7 +46,7 @@ openroad -no_init -no_splash -exit "$out/def.tcl" > "$out/def.log" 2>&1 && [ -s 
 
 # The partitions' abstracts with their supply pins cut
 for level in plf_slice plf_pruner; do
-  python3 "$root/scripts/ir_spread_lef.py" "$root/build/$level/views/$level.lef" "$out/$level.lef" "$segment" \
+  python3 "$root/scripts/ir_spread_lef.py" "$views/$level/views/$level.lef" "$out/$level.lef" "$segment" \
     || fail "lef: $level's abstract was not cut"
 done
 
@@ -64,7 +66,6 @@ done
 
 PLF_IR_DEF=$out/plf.def \
 PLF_IR_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $out/plf_slice.lef $out/plf_pruner.lef" \
-PLF_IR_LIBS="$(ls "$platform"/lib/NLDM/*_TT_*.lib* | tr '\n' ' ')" \
 PLF_IR_POWER=$out/power.txt \
 PLF_IR_SOURCES=$root/signoff/plf_bumps.toml \
 PLF_IR_RES=$root/scripts/ir_spread_res.txt \
