@@ -243,6 +243,17 @@ SRAM views are estimates.
      - \-
 
 
+   * - `plf_slice-route-3 <plf_slice-route-3.rst>`_
+     - 6217628
+     - GDS and views, SIGNOFF PASS
+     - +24.6
+     - 0
+     - +26.5 / +4.9
+     - 0
+     - 0
+     - 3,729
+     - 51.4%
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 and `trial-0.9615-3 <trial-0.9615-3.rst>`_ (trial timing at 0.9615 ns,

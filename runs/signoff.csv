@@ -33,15 +33,15 @@ plf_pruner-base,wire_length_um,322566
 plf_slice-base,bench_cycles,10837
 plf_slice-base,bench_lookup_rate,4
 plf_slice-base,bench_request_rate,4
-plf_slice-base,cell_area_um2,3717.94
+plf_slice-base,cell_area_um2,3728.53
 plf_slice-base,core_area_um2,9032.6
 plf_slice-base,die_area_um2,9628.63
 plf_slice-base,excepted_endpoints,0
 plf_slice-base,exceptions,2
-plf_slice-base,hold_slack_ns,0.005244
+plf_slice-base,hold_slack_ns,0.004943
 plf_slice-base,period_ns,1
-plf_slice-base,power_mw,30.8984
-plf_slice-base,setup_slack_ns,0.0485
+plf_slice-base,power_mw,30.9369
+plf_slice-base,setup_slack_ns,0.024558
 plf_slice-base,synth_cells,21919
 plf_slice-base,timed_endpoints,20050
-plf_slice-base,wire_length_um,179137
+plf_slice-base,wire_length_um,179390
