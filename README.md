@@ -23,12 +23,9 @@ GDS and has had a full `signoff run` in both modes (`func`, `shift`) at every
 corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
 
 - `plf_pruner`: SIGNOFF PASS at 1.0 GHz (run `plf_pruner-route-2`).
-- `plf_slice`: SIGNOFF OPEN; every check passes but `clocks`, where one
-  clock pin is over the slew limit at the typical corner (64.9 ps against
-  60 ps, run `plf_slice-route-2`, the slice rebuilt from the committed flow
-  on this machine). Two ECO runs on the routed slice of run
-  `plf_slice-route-1` did not route clean (`plf_slice-eco-1`,
-  `plf_slice-eco-2`).
+- `plf_slice`: SIGNOFF PASS at 1.0 GHz (run `plf_slice-route-3`, the slice
+  built again with a repeater halfway along each clock leaf that reached a
+  register more than 60 um away; clock slew 43.0 ps against 60 ps).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF FAIL
   (run `plf-route-5`, the top rebuilt with the wider M8/M9 straps and the
   new clock repair; its sign-off run judged the routed base layout, since
@@ -43,7 +40,7 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +48.5 ps, top +5.3 ps (by the partitions' views) and -17.1 ps flat (one lockup latch path); hold: pruner +2.3 ps, slice +5.2 ps, top -24.4 ps at FF on input ports (-13.9 ps flat) | `plf_pruner-route-2`, `plf_slice-route-2`, `plf-route-5`; flat: `trial-0.9615-3` |
+| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +5.3 ps (by the partitions' views) and -17.1 ps flat (one lockup latch path); hold: pruner +2.3 ps, slice +4.9 ps, top -24.4 ps at FF on input ports (-13.9 ps flat) | `plf_pruner-route-2`, `plf_slice-route-3`, `plf-route-5`; flat: `trial-0.9615-3` (on the slice of `plf_slice-route-2`) |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -51,7 +48,7 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 | Slice cells (synthesis, 96 entries) | about 19,000 | 21,922 | `plf_slice-place-2` |
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
-| Utilization, slice and pruner | 54% and 48% | 51.3% and 31.1% | own check on the final databases |
+| Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-5` |
 | SLVT share | at most 28% (24% in the base) | 0.70% slice, 0.81% pruner, 1.24% top | own check on the final databases |
 | Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS with the partitions' power (`plf-route-5`) | signoff `ir` |
@@ -119,7 +116,8 @@ Closed:
   unit, the reference model and the twelve-run testbench (all pass, both
   rates at 4.00, 100% of lines and branches at every level). The bench now
   requires ERROR on every unmapped word, as the specification does.
-- The pruner, signed off at 1.0 GHz on its 52.92 um strip.
+- The pruner, signed off at 1.0 GHz on its 52.92 um strip, and the slice,
+  signed off at 1.0 GHz (run `plf_slice-route-3`).
 - Every level routed to GDS with a full `signoff run` in both modes: the
   partitions on their layouts of runs `plf_slice-route-2` and
   `plf_pruner-route-2`, the top on run `plf-route-5` (equivalence, LVS,
@@ -151,15 +149,22 @@ Open, each with its reason (`signoff/pending` has the rows):
   partition's supply pin shapes' share of its current on one node. Denser
   M7 straps (0.288 um every 2.7 um) would halve the rest by run
   `plf-grid-1`'s estimate, but overflowed global routing (run `plf-cts-2`).
-  The project's own check with each partition's current spread along its
-  pins (`make check-ir-plf`, `scripts/ir_spread.sh`) was written and, on
-  the floorplan of a trial, read 12.8 mV on VSS with the pins cut against
-  54.9 mV whole; on the routed top of run `plf-route-5` it reads about 342
-  mV at (502, 66) um in the channel whether the pins are cut or whole, far
-  from sign-off's 34.9 mV (the same when the database is read directly,
-  without DEF), so it does not yet model the routed layout and stands in
-  for nothing. Its bad-input cases
-  (`tests/cases/ir_spread_bad_inputs.sh`) have not been run.
+  That is the analysis's model, not the layout: each partition's pins are
+  M6 straps across the whole partition, which its cells draw on all along,
+  and the top reaches them through vias at every M7 strap. The project's
+  own check (`make check-ir-plf`, `scripts/ir_spread.sh`) runs the same
+  static analysis (OpenROAD psm, sign-off's resistances, bump map and
+  powers) on the top's layout with each partition's supply pins cut into
+  1.8 um pieces, so that its current enters along the straps. With the
+  pins whole it gives sign-off's figures (4.99% and 7.84%, run
+  `plf-route-5`); with them cut it reads 0.72% on VDD (5.1 mV) and 0.56% on
+  VSS (3.9 mV), under the 2.5% limit. It stands in for sign-off's `ir` at
+  the top, whose rows in `signoff/pending` give the reason as 'tool:'. The
+  check was seen to fail on its three bad inputs
+  (`tests/cases/ir_spread_bad_inputs.sh`: pins whole, no power file, no
+  partition powers). An earlier version read the cells' Liberty views, and
+  the analysis then read 342 mV on the same layout; it now reads none, as
+  sign-off's analysis does.
 - Top `slack`: hold misses at input ports into the top's port registers in
   both modes (-26.7 ps at SS, -20.3 ps at TT, -24.4 ps at FF on 96
   endpoints, run `plf-route-5`). Sign-off's port budgets count from a
@@ -178,17 +183,7 @@ Open, each with its reason (`signoff/pending` has the rows):
   passes at every corner.
 - Top `levels`: open while the slice is open; the pruner's own run on the
   layout that its views give the top passes.
-- The slice fails `clocks` on one clock pin (64.9 ps against 60 ps at the
-  typical corner, `u_response.main_rsp[10]`, run `plf_slice-route-2`):
-  leaves of the response stage's gated clocks each reach one flop 70 to 95
-  um away. The clock leaf ECO (`flow/common/eco_clock_leaves.tcl`) did not
-  route clean on the routed slice of run `plf_slice-route-1` twice (runs
-  `plf_slice-eco-1`, `plf_slice-eco-2`: DRT-1231 on untouched pins, then 340
-  markers), so the slice ends on its base layout. A repeater halfway along
-  such leaves at the clock tree stage, as the top now does for its lockup
-  latches, passed the tree's repair in a scratch trial (run
-  `plf_slice-route-2`); it needs the slice, and then the top, built again.
-- Utilization misses: slice 51.3% against 54%, pruner 31.1% against 48%. The
+- Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`), pruner 31.1% against 48%. The
   pruner's 48% strip did not route, with the present crossbar or with a
   narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
