@@ -142,9 +142,13 @@ utl::info FLW 981 "Trunk of clk: $trunk_count nets on the triple-width rule, [ll
 # Clock the scan lockup latches at the partitions from a lockup leaf of the
 # partition: PLF_LOCKUP_DELAY buffers behind the partition's trunk leaf,
 # beside it. A latch that feeds a partition's scan input takes that
-# partition's lockup leaf, where it stands already (cts_prepare.tcl); one
-# that a partition's scan output feeds and that feeds the top takes the
-# source partition's and moves beside it. Left to the tree builder, the
+# partition's lockup leaf; one that a partition's scan output feeds and that
+# feeds the top takes the source partition's. Each moves beside its leaf:
+# cts_prepare.tcl moves a latch next to the scan input it feeds only where
+# the latch drives the pin directly, and scan_lockup_7_7, which drives the
+# pruner's scan input through a buffer, stayed where it was and was clocked
+# from the pruner's leaf across the channel (373.8 ps of clock slew, run
+# plf-route-6). Left to the tree builder, the
 # latches hung on leaves of the top's register tree or its gated clocks up to
 # 150 um away, whose far ends broke the clock slew limit (run plf-route-4),
 # and one such leaf opened its latch at 662 ps, so late that the half-cycle
@@ -220,10 +224,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set partition [plf_net_partition [[$inst findITerm Q] getNet] load]
-  set move 0
   if {$partition eq ""} {
     set partition [plf_net_partition [[$inst findITerm D] getNet] driver]
-    set move 1
   }
   if {$partition eq ""} {
     continue
@@ -233,15 +235,12 @@ foreach inst [$block getInsts] {
   set old_net [$clock_iterm getNet]
   $clock_iterm disconnect
   $clock_iterm connect $leaf_net
-  if {$move} {
-    set leaf [$block findInst clock_trunk_[$partition getName]]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    $inst setLocation $leaf_x [expr {$leaf_y + [[$leaf getMaster] getHeight]}]
-    $inst setPlacementStatus PLACED
-  }
-  utl::info FLW 908 [format "%s takes its clock from the lockup leaf %s of %s%s, in place of %s." \
-    [$inst getName] [$leaf_net getName] [$partition getName] [expr {$move ? " and moves beside it" : ""}] \
-    [$old_net getName]]
+  set leaf [$block findInst clock_trunk_[$partition getName]]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $inst setLocation $leaf_x [expr {$leaf_y + [[$leaf getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 908 [format "%s takes its clock from the lockup leaf %s of %s and moves beside it, in place of %s." \
+    [$inst getName] [$leaf_net getName] [$partition getName] [$old_net getName]]
   incr rehung
 }
 utl::info FLW 909 "$rehung lockup latches on the lockup leaves of the partitions."
