@@ -254,11 +254,22 @@ SRAM views are estimates.
      - 3,729
      - 51.4%
 
+   * - `plf-route-6 <plf-route-6.rst>`_
+     - 03d8a08, final ECO stopped
+     - GDS (base layout), SIGNOFF FAIL (see record)
+     - +17.1
+     - 0
+     - -1.0 (FF, one scan path)
+     - 0
+     - 1 router marker
+     - see record
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
-and `trial-0.9615-3 <trial-0.9615-3.rst>`_ (trial timing at 0.9615 ns,
-with flat timing, clock report, shift simulation and layout checks in the
-third).
+`trial-0.9615-3 <trial-0.9615-3.rst>`_ and `trial-0.9615-4 <trial-0.9615-4.rst>`_ (trial
+timing at 0.9615 ns, with flat timing, clock report, shift simulation and
+layout checks in the last two).
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

@@ -12,8 +12,8 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-5`, made by `make
-picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
+The picture is the routed top of run `plf-route-6` (base layout), made by `make
+picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600 PLF_FINAL_VARIANT_plf=base`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
 ## Status
@@ -27,20 +27,23 @@ corner. Only `SIGNOFF PASS` from the `signoff` command is sign-off:
   built again with a repeater halfway along each clock leaf that reached a
   register more than 60 um away; clock slew 43.0 ps against 60 ps).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF FAIL
-  (run `plf-route-5`, the top rebuilt with the wider M8/M9 straps and the
-  new clock repair; its sign-off run judged the routed base layout, since
-  the final ECO's reroute did not finish). Equivalence, LVS, setup at every
-  corner (+5.3 ps), port skew, the deck's DRC and power pass. It fails `slack` on hold at input ports
-  (-24.4 ps at FF, 96 endpoints), `routing` on one router marker, `clocks`
-  on two clock pins at 89.4 ps against 60 ps, and `ir` (4.99% VDD, 7.85%
-  VSS against 2.5%, with the partitions at their own runs' power).
+  (run `plf-route-6`, the top built again on the new slice with the lockup
+  leaves, the common clock leaf repeaters and the SDC read again after the
+  port registers move; sign-off judged the routed base layout, since the
+  final ECO's reroute was stopped). Equivalence, LVS, setup at every
+  corner, port skew, power and the rest pass; the input-port hold misses
+  of run `plf-route-5` are gone. Open: `slack`, one scan path at -0.96 ps
+  hold (FF); `clocks` and `electrical`, one lockup latch clocked across the
+  channel (373.8 ps of clock slew); `routing`, one router marker; `ir`,
+  4.99% VDD and 7.85% VSS by sign-off's model of the partitions' current,
+  0.78% by the project's own check that stands in (a 'tool:' row).
 
 So the unit is not signed off. The figures below are from the runs named,
 and `runs/signoff.csv` holds the last recorded run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +5.3 ps (by the partitions' views) and -17.1 ps flat (one lockup latch path); hold: pruner +2.3 ps, slice +4.9 ps, top -24.4 ps at FF on input ports (-13.9 ps flat) | `plf_pruner-route-2`, `plf_slice-route-3`, `plf-route-5`; flat: `trial-0.9615-3` (on the slice of `plf_slice-route-2`) |
+| Clock | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +17.1 ps (by the partitions' views) and -3.0 ps flat (one input into a slice's clock gate enable); hold: pruner +2.3 ps, slice +4.9 ps, top -0.96 ps at FF on one scan path (-1.0 ps flat) | `plf_pruner-route-2`, `plf_slice-route-3`, `plf-route-6`; flat: `trial-0.9615-4` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -49,13 +52,13 @@ and `runs/signoff.csv` holds the last recorded run of each level.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,132 | `plf-place-1` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-5` |
-| SLVT share | at most 28% (24% in the base) | 0.70% slice, 0.81% pruner, 1.24% top | own check on the final databases |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS with the partitions' power (`plf-route-5`) | signoff `ir` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-6` |
+| SLVT share | at most 28% (24% in the base) | 0.69% slice, 0.81% pruner, 1.03% top | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`, `plf-route-6`) |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.78% and 0.78% by the own check with the partitions' current spread along their pins (`plf-route-6`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing at 0.9615 ns | count failing endpoints | alone: slice 0 (+10.0 ps), pruner 0 (+23.5 ps); flat: 8 in all (-36.3 ps), top's own logic 3 | `trial-0.9615-3` |
+| Trial timing at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0 (+23.5 ps); flat: 6 in all (-26.1 ps), top's own logic 0 | `trial-0.9615-4` |
 | ECO revision | 1.04 GHz, at most 4% of instances changed | not started | |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
@@ -119,90 +122,84 @@ Closed:
 - The pruner, signed off at 1.0 GHz on its 52.92 um strip, and the slice,
   signed off at 1.0 GHz (run `plf_slice-route-3`).
 - Every level routed to GDS with a full `signoff run` in both modes: the
-  partitions on their layouts of runs `plf_slice-route-2` and
-  `plf_pruner-route-2`, the top on run `plf-route-5` (equivalence, LVS,
-  setup at every corner, port skew and power pass). Run `plf-route-4`, the
-  top before the new grid and clock repair, routed clean with timing passing
-  in both modes.
-- The project's own checks, on the final databases of runs
-  `plf_slice-route-1`, `plf_pruner-route-2` and `plf-route-4`; on the
-  layouts of runs `plf_slice-route-2` and `plf-route-5`, the trial timing,
-  flat timing, clock report, the top's shift simulation, and the channel,
-  utilization and SLVT checks ran again (`runs/trial-0.9615-3.rst`; flat
-  timing now fails, see below), and the partitions' shift simulations and
-  the four-state simulation did not: the scan shift
-  simulation (every chain of the routed pruner and slice, and the top's nine
-  chains through the routed partitions), the four-state simulation of the
-  top, flat timing across the hierarchy (both corners, both modes, no
-  failing endpoint), the trial timing at 0.9615 ns, the clock arrival
-  report, and the utilization, channel and SLVT checks. Each was seen to fail
-  on a bad input (`tests/cases/`).
+  partitions on their layouts of runs `plf_slice-route-3` and
+  `plf_pruner-route-2`, the top on run `plf-route-6` (equivalence, LVS,
+  setup at every corner, port skew, DRC by the deck and power pass).
+- The project's own checks on the layouts of runs `plf_slice-route-3`,
+  `plf_pruner-route-2` and `plf-route-6` (`runs/trial-0.9615-4.rst`): the
+  scan shift simulations (every chain of the routed slice and pruner, and
+  the top's nine chains through the routed partitions), the four-state
+  simulation of the RTL and of its elaboration, the trial timing at 0.9615
+  ns, the clock arrival report, the channel and SLVT checks, and the spread
+  drop check (0.78% on each net, which stands in for sign-off's `ir` at the
+  top). Flat timing and utilization ran and fail (below). Each check was
+  seen to fail on a bad input (`tests/cases/`).
 - RTL freeze.
 
 Open, each with its reason (`signoff/pending` has the rows):
 
 - Top `ir`: with each partition counted at the power of its own run (4 x
-  30.9 mW slices, 74.5 mW pruner), the static drop is 4.99% on VDD (34.9
-  mV) and 7.85% on VSS (55.0 mV) against 2.5% (run `plf-route-5`), worst at
-  the pruner's node at (353.8, 31.1) um; 8.56% and 12.90% before the M8 and
-  M9 straps were widened to 2.0 um every 6 um. The analysis puts each of a
-  partition's supply pin shapes' share of its current on one node. Denser
-  M7 straps (0.288 um every 2.7 um) would halve the rest by run
-  `plf-grid-1`'s estimate, but overflowed global routing (run `plf-cts-2`).
-  That is the analysis's model, not the layout: each partition's pins are
-  M6 straps across the whole partition, which its cells draw on all along,
-  and the top reaches them through vias at every M7 strap. The project's
-  own check (`make check-ir-plf`, `scripts/ir_spread.sh`) runs the same
-  static analysis (OpenROAD psm, sign-off's resistances, bump map and
-  powers) on the top's layout with each partition's supply pins cut into
-  1.8 um pieces, so that its current enters along the straps. With the
-  pins whole it gives sign-off's figures (4.99% and 7.84%, run
-  `plf-route-5`); with them cut it reads 0.72% on VDD (5.1 mV) and 0.56% on
-  VSS (3.9 mV), under the 2.5% limit. It stands in for sign-off's `ir` at
-  the top, whose rows in `signoff/pending` give the reason as 'tool:'. The
-  check was seen to fail on its three bad inputs
-  (`tests/cases/ir_spread_bad_inputs.sh`: pins whole, no power file, no
-  partition powers). An earlier version read the cells' Liberty views, and
-  the analysis then read 342 mV on the same layout; it now reads none, as
-  sign-off's analysis does.
-- Top `slack`: hold misses at input ports into the top's port registers in
-  both modes (-26.7 ps at SS, -20.3 ps at TT, -24.4 ps at FF on 96
-  endpoints, run `plf-route-5`). Sign-off's port budgets count from a
-  reference register that the SDC picks at each reading, and the flow's
-  hold repair ran on the SDC as read before the clock repair moved the port
-  registers; the SDC is to be read again after the move, and the top built
-  again from its clock tree.
-- Top `routing`: one M3 spacing marker beside the grid's via stack
-  (`VSS` and `net8782` at (45.84, 10.24) um) that the detailed router left
-  after 57 passes. The final ECO's reroute of that net did not finish its
-  first pass over the filled layout (277 markers found) and was stopped,
-  so sign-off judged the base layout.
-- Top `clocks`, slew: two clock pins at 89.4 ps against 60 ps at TT
-  (`u_spine.upd_epoch[15]` the worst, run `plf-route-5`). The lockup
-  latches of run `plf-route-4` now have repeaters and pass, and port skew
-  passes at every corner.
-- Top `levels`: open while the slice is open; the pruner's own run on the
-  layout that its views give the top passes.
-- Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`), pruner 31.1% against 48%. The
-  pruner's 48% strip did not route, with the present crossbar or with a
-  narrower one (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
+  30.9 mW slices, 74.5 mW pruner), sign-off's static drop is 4.99% on VDD
+  (34.9 mV) and 7.85% on VSS (55.0 mV) against 2.5% (runs `plf-route-5`
+  and `plf-route-6`), worst at the pruner's node at (353.8, 31.1) um. The
+  analysis puts each of a partition's supply pin shapes, with its share of
+  the partition's current, on one node. That is the analysis's model, not
+  the layout: each partition's pins are M6 straps across the whole
+  partition, which its cells draw on all along, and the top reaches them
+  through vias at every M7 strap. The project's own check (`make
+  check-ir-plf`, `scripts/ir_spread.sh`) runs the same static analysis
+  (OpenROAD psm, sign-off's resistances, bump map and powers) on the top's
+  layout with each partition's supply pins cut into 1.8 um pieces, so that
+  its current enters along the straps. With the pins whole it gives
+  sign-off's figures (4.99% and 7.84%, run `plf-route-5`); with them cut it
+  reads 0.78% on VDD and on VSS (5.4 mV, run `plf-route-6`), under the 2.5%
+  limit. It stands in for sign-off's `ir` at the top, whose rows in
+  `signoff/pending` give the reason as 'tool:'. It was seen to fail on its
+  three bad inputs (`tests/cases/ir_spread_bad_inputs.sh`: pins whole, no
+  power file, no partition powers). An earlier version read the cells'
+  Liberty views, and the analysis then read 342 mV on the same layout; it
+  now reads none, as sign-off's analysis does.
+- Top `clocks` and `electrical`: one scan lockup latch, `scan_lockup_7_7`,
+  has 373.8 ps of clock slew (60 ps allowed, 380.8 ps against Liberty's
+  320 ps, run `plf-route-6`), and one more pin is over 60 ps. The latch
+  drives the pruner's scan input through a buffer, so the tree preparation
+  left it where it was, and the clock repair clocked it from the pruner's
+  lockup leaf across the channel. `flow/plf/cts_repair.tcl` now moves every
+  such latch beside its leaf (commit fa68f25); the top has not been built
+  with it.
+- Top `slack`: one hold miss of -0.96 ps at the fast corner, on the top's
+  scan path `u_sequencer.undrained[30]` to `undrained[47]` (both modes).
+  The hold misses at input ports of run `plf-route-5` (-24.4 ps, 96
+  endpoints) are gone.
+- Top `routing`: one M3 spacing marker beside the grid's via stack (`VSS`
+  and `net6651`, a scan enable net, at (46.05, 6.46) um) that the detailed
+  router left after 51 passes; run `plf-route-5` left one of the same kind
+  at (45.84, 10.24) um. The final ECO's reroute of the net found 268 and
+  263 markers in its first two passes over the filled layout and was
+  stopped, so sign-off judged the base layout. Why the router finds
+  hundreds of markers there when one net is routed again is not known; the
+  filler cells that the layout holds after routing are the first suspect.
+- Flat timing (`trial-0.9615-4`) fails at 1.0 GHz by -3.0 ps on one setup
+  endpoint, the top's input `xb1_req_ready` into the enable of a clock gate
+  in `u_slice1`, and by -1.0 ps on the hold miss above. At 0.9615 ns the
+  slice alone now misses by 13.9 ps (1 endpoint) and 6 endpoints fail
+  flat.
+- The slice's margins after its clock leaf repeaters (run
+  `plf_slice-route-3`): setup +24.6 ps (+48.5 ps before), and port skew
+  49.0 ps against 50 ps at the slow corner, because a port register of the
+  response stage is clocked one repeater later than the rest.
+- Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`),
+  pruner 31.1% against 48%. The pruner's 48% strip did not route, with the
+  present crossbar or with a narrower one (runs `plf_pruner-route-1` and
+  `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
-  at 54% is 61 um tall and the pruner strip that routes is 52.92 um tall.
-- Flat timing of the layouts of run `plf-route-5` (`trial-0.9615-3`): at
-  1.0 GHz one setup endpoint fails by -17.1 ps, the half-cycle path from a
-  scan lockup latch into `u_slice3`'s scan input, since the latches now
-  open later behind their clock repeaters; hold fails at the top's input
-  ports (-13.9 ps) and by -0.7 ps on the slices' north request header into
-  their skid registers. At 0.9615 ns both partitions meet timing alone and
-  8 endpoints fail flat.
+  at 54% is 62 um tall and the pruner strip that routes is 52.92 um tall.
 - Sizes over the estimates: slice 21,922 cells at the smallest accepted
   table, top 20,132 against 12,000 (`signoff/pending`).
 - Two mutants of the default draw survive, and three of the draw with
   `--seed 3`, each unreachable from the pins, too long for a short run, or
   visible only as an order that the specification leaves free
   (`tb/README.rst`).
-- `flow/plf/cts_repair.tcl` names the trunk's delay buffers' nets as the
-  buffers; the final ECO renames them, and the script is left as it is until
-  the top is built again. `flow/common/cts_scan_order.tcl` sorts its
+- `flow/common/cts_scan_order.tcl` sorts its
   serpentine keys as text, so its order is not the serpentine that its
   comment describes; it is left until the partitions are rebuilt.
