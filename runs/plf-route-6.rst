@@ -52,3 +52,36 @@ filler cells); that is not yet tested.
 Sign-off judged the base layout: ``signoff run signoff/plf.toml -D
 results=build/plf/results/asap7/plf/base -j 3 --out
 build/signoff/plf-route6-base``.
+Sign-off groups, as the run reported them (written while the DRC deck was
+still running, with ``-j 3``; its verdict, ``drc``, ``levels`` and
+``record`` are not in this record)::
+
+  PASS  lock, placement, size, structure, design, grid, equiv, crossings,
+        parasitics, corners, macros, bench, lvs, power, rtl, exceptions,
+        constrained, sdc, coverage, gatesim, mutants
+  FAIL  electrical   slew/{func,shift}/{SS,TT,FF}: scan_lockup_7_7/CLK 0.3808 ns (at most 0.32)
+  FAIL  slack        hold/func/FF: -0.000956 ns, u_sequencer.undrained[30]$_SDFF_PN0_/QN to
+                     u_sequencer.undrained[47]$_SDFF_PN0_/SI; 1 of 7753 endpoints
+                     (and the four pending hold rows of run plf-route-5 with nothing under them)
+  OPEN  ir           drop/VDD 4.99 %, 34.9 mV; drop/VSS 7.85 %, 55 mV, at u_pruner (353.8, 31.1)
+  OPEN  clocks       slew/{func,shift}/TT: 373.84 ps (at most 60), scan_lockup_7_7/CLK; 2 of 3259 pins
+  OPEN  routing      rules/Metal_Spacing/M3: VSS and net6651 at 46.053 6.456 um
+
+=============================================  ======================
+Figure (signoff, base layout)                  Value
+=============================================  ======================
+Worst setup, func, SS                          +17.1 ps
+Worst hold, func, SS                           +19.4 ps
+Worst hold, func, FF                           -0.96 ps (1 endpoint)
+Clock slew (TT), worst                         373.8 ps on 2 of 3,259 pins
+Static IR drop (sign-off)                      4.99% VDD, 7.85% VSS
+Static IR drop (own check, pins cut)           0.78% VDD, 0.78% VSS
+Router markers                                 1
+=============================================  ======================
+
+Diagnosis of the slew miss: ``scan_lockup_7_7`` feeds the pruner's scan
+input through a buffer, so ``flow/plf/cts_prepare.tcl``, which moves only
+latches that drive a partition pin directly, left it where the placer had
+put it, and the clock repair hung it on the pruner's lockup leaf across
+the channel. ``flow/plf/cts_repair.tcl`` now moves every latch beside its
+lockup leaf (commit fa68f25); the top has not been built with it.
