@@ -23,6 +23,7 @@ help:
 -include scripts/checks.mk
 -include scripts/timing.mk
 -include tb/scan/scan.mk
+-include eco/eco.mk
 
 .PHONY: help
 

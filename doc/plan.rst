@@ -481,15 +481,23 @@ holds about 3,000 flops and a full load takes about 30 us at 100 MHz. Clock
 gates are ``ICGx1`` cells with their test enable on ``scan_mode``. A shift
 simulation flushes every chain.
 
-The ECO revision is a variant of each level's configuration
-(``-D variant=eco``) with its own 1.04 GHz targets and a ``[frozen]`` table
-that holds RTL, netlist function, floorplan, pins, macros, power grid and clock
-tree. Each round is a script on the routed base database that resizes, swaps
-Vt, buffers or moves data-path cells, at most 4% of standard-cell instances
-per level. It is proved equivalent to the frozen netlist and signed off again
-in every mode at both corners, hold included. Each round records the
-instances changed and the SLVT share. The base revision is tagged as the
-rollback point before the first round.
+The ECO revision (the second stepping) has a sign-off configuration of its
+own at each level (``signoff/LEVEL_stepping2.toml``), which shares the base's
+settings (``signoff/LEVEL.design.toml``) and the same locked limits, sets the
+period to 0.9615 ns, and adds a ``[frozen]`` table that holds the ports, the
+logic, the clock tree, the placement, the pins and every routing layer of the
+base. Its goals are the period and at most 4% of the cells changed. Each round
+is a script on the routed base database (``eco/vt_swap.tcl``, run by ``make
+stepping2-LEVEL``). It reads the base's sign-off parasitics, and for each
+endpoint under a 5 ps setup target at the slow corner it gives one cell of
+the path the next faster threshold voltage (R to L, L to SL) of the same
+footprint, the cell that gains the most, so long as the level's worst hold at
+the fast corner stays at 3 ps or its base figure. Such a swap moves no cell
+and no wire, so the base's parasitics stay valid. The round then runs the
+flow's final report and GDS on its database, and a partition writes its views
+for the top's round. Each round records the instances changed and the SLVT
+share in its run record. The base revision is tagged as the rollback point
+once every level of it passes sign-off.
 
 RTL freeze
 ----------

@@ -36,7 +36,8 @@ inputs() {
       fi ;;
     2)
       # The level's own scripts, but for its clock tree scripts (stage 4)
-      ls "$root"/flow/$level/*.tcl | grep -v '/cts_[^/]*\.tcl$'
+      # and its check before detailed routing (stage 5)
+      ls "$root"/flow/$level/*.tcl | grep -v -e '/cts_[^/]*\.tcl$' -e '/route_gate\.tcl$'
       echo "$root"/flow/common/{scan_swap,layer_rc,tapcell,partition_pdn,pin_rows}.tcl ;;
     3) echo "$root"/flow/common/{place_repair,connect_supplies,scan_stitch}.tcl ;;
     4)
@@ -48,7 +49,10 @@ inputs() {
         echo "$file"
         grep -o 'PLF_COMMON)/[a-z_]*\.tcl' "$file" | sed "s|PLF_COMMON)|$root/flow/common|" | grep -v '/cts_[^/]*\.tcl$' || true
       done ;;
-    5) echo "$root/flow/common/route_gate.tcl" ;;
+    5)
+      echo "$root/flow/common/route_gate.tcl"
+      [ -e "$root/flow/$level/route_gate.tcl" ] && echo "$root/flow/$level/route_gate.tcl"
+      true ;;
     6) echo "$root/flow/common/route_report.tcl" ;;
     7) echo "$root/flow/common/eco_clock_leaves.tcl" "$root/flow/common/views.tcl" "$root/scripts/gds_prefix.py" ;;
   esac

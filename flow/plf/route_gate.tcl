@@ -38,6 +38,20 @@ foreach corner $::env(CORNERS) {
 }
 report_checks -path_delay max -group_path_count 5 -format end
 unset_case_analysis $scan_controls
+
+# Repair hold once more on the new parasitics, down to no setup margin. The
+# flow's repair ends above its hold margin, but it keeps 40 ps of setup
+# margin, and the incremental route of its buffers' nets took two partition
+# inputs (u_slice1/xb_rsp_hdr[39] and [68]) 1.2 and 0.7 ps below zero at
+# the fast corner in a trial.
+set hold_margin 3
+if {[sta::worst_slack -min] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 foreach corner $::env(CORNERS) {
   set hold [sta::worst_slack -min -corner $corner]
   puts [format "Flow mode, corner %s: worst hold %.1f ps" $corner $hold]

@@ -13,6 +13,10 @@
 #   (PLF_ECO_DRC_REPORT) lose their wires and are routed again, with the
 #   rest of the routing fixed. In run plf-route-5 the router ended its 57
 #   passes with one spacing marker on M3 beside the grid's via stack.
+#   The router follows the guides that the database keeps from the flow's
+#   global route. A new global route, even an incremental one, gives every
+#   net new guides, and on the routed top in run plf-route-6 the router then
+#   moved wires everywhere and found 268 markers in its first pass.
 read_db $::env(PLF_ECO_SOURCE)
 set block [ord::get_db_block]
 
@@ -88,7 +92,6 @@ puts "Final ECO: [llength $marker_nets] signal nets of $markers router markers a
 
 if {[llength $marker_nets]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
   foreach net $marker_nets {
     puts "Final ECO: net [$net getName] routed again"
     set wire [$net getWire]
@@ -96,7 +99,6 @@ if {[llength $marker_nets]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
   set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
   set channel [open $drc_report]

@@ -1,0 +1,72 @@
+# Second stepping: timing ECO at 961.5 ps (1.04 GHz)
+#
+# A round runs in the flow variant stepping2 of each level. It reads the
+# base's routed database and the base's sign-off parasitics, so the base is
+# signed off first (make signoff-LEVEL). The partitions' rounds write their
+# views to build/LEVEL/views-stepping2, and the top's round reads them.
+
+PLF_ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PLF_STEPPING := stepping2
+PLF_STEPPING_PERIOD := 961.5
+
+stepping_results = $(PLF_ECO_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_STEPPING)
+stepping_views = $(PLF_ECO_ROOT)/build/$(1)/views-$(PLF_STEPPING)
+stepping_views_args = PLF_SLICE_VIEWS=$(call stepping_views,plf_slice) \
+  PLF_PRUNER_VIEWS=$(call stepping_views,plf_pruner)
+
+# Start databases: the partitions end on their base variant, the top on its
+# final ECO
+stepping_source_plf_slice = $(PLF_ECO_ROOT)/build/plf_slice/results/asap7/plf_slice/base
+stepping_source_plf_pruner = $(PLF_ECO_ROOT)/build/plf_pruner/results/asap7/plf_pruner/base
+stepping_source_plf = $(PLF_ECO_ROOT)/build/plf/results/asap7/plf/eco
+
+# Setup target in ps at the slow corner, and the hold floor at the fast
+# corner, below which no swap may take a level's worst hold
+PLF_ECO_SETUP_TARGET = 5
+PLF_ECO_HOLD_TARGET = 3
+PLF_ECO_ENDPOINTS = 50
+PLF_ECO_MAX_SWAPS = 400
+
+# Run one round, then the flow's final report and GDS on its database
+stepping_round = mkdir -p $(call stepping_results,$(1)) && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) run RUN_SCRIPT=$(PLF_ECO_ROOT)/eco/vt_swap.tcl \
+    RUN_LOG_NAME_STEM=6_eco SIGNOFF_MODE=func PLF_PERIOD=$(PLF_STEPPING_PERIOD) PERIOD=$(PLF_STEPPING_PERIOD) \
+    PLF_ECO_SOURCE=$(stepping_source_$(1))/6_final.odb \
+    PLF_ECO_SPEF_SLOW=$(PLF_ECO_ROOT)/build/signoff/$(1)-base/parasitics/SS.spef \
+    PLF_ECO_SPEF_FAST=$(PLF_ECO_ROOT)/build/signoff/$(1)-base/parasitics/FF.spef \
+    PLF_SDC=$(PLF_ECO_ROOT)/constraints/$(1).sdc \
+    PLF_ECO_SETUP_TARGET=$(PLF_ECO_SETUP_TARGET) PLF_ECO_HOLD_TARGET=$(PLF_ECO_HOLD_TARGET) \
+    PLF_ECO_ENDPOINTS=$(PLF_ECO_ENDPOINTS) PLF_ECO_MAX_SWAPS=$(PLF_ECO_MAX_SWAPS) \
+    PLF_ECO_SWAP_LIST=$(call stepping_results,$(1))/swaps.txt && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) do-6_report && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) do-gds
+
+# Write a partition's views from its round, each corner in a session of its own
+stepping_write_views = mkdir -p $(call stepping_views,$(1)) && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) \
+    RUN_LOG_NAME_STEM=7_views_lef PLF_VIEW=lef PLF_VIEWS_DIR=$(call stepping_views,$(1)) && \
+  for corner in slow typ fast; do \
+    $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) run RUN_SCRIPT=$(PLF_VIEW_SCRIPT) \
+      RUN_LOG_NAME_STEM=7_views_$$corner PLF_VIEW=$$corner CORNERS=$$corner SIGNOFF_MODE=func \
+      PLF_PERIOD=$(PLF_STEPPING_PERIOD) PLF_SDC_NO_DRIVERS=1 PLF_VIEWS_DIR=$(call stepping_views,$(1)) || exit 1; \
+  done && \
+  $(PYTHON_EXE) $(PLF_ECO_ROOT)/scripts/gds_prefix.py $(call stepping_results,$(1))/6_final.gds \
+    $(call stepping_views,$(1))/$(1).gds $(1)_ && \
+  cp $(call stepping_results,$(1))/6_final.v $(call stepping_views,$(1))/$(1).v && \
+  cp $(call stepping_results,$(1))/6_final.spef $(call stepping_views,$(1))/$(1).spef
+
+.PHONY: stepping2 stepping2-plf_slice stepping2-plf_pruner stepping2-plf
+.PHONY: signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf
+
+stepping2: stepping2-plf_slice stepping2-plf_pruner stepping2-plf
+
+stepping2-plf_slice stepping2-plf_pruner: stepping2-%:
+	$(call stepping_round,$*)
+	$(call stepping_write_views,$*)
+
+stepping2-plf:
+	$(call stepping_round,plf,$(stepping_views_args))
+
+# The signoff command on one level's second stepping
+signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf: signoff-stepping2-%:
+	signoff run signoff/$*_stepping2.toml
