@@ -9,14 +9,14 @@
 #   rename stays as a check.
 # - Each instance listed in PLF_ECO_SWAPS takes another threshold voltage of
 #   its cell, of the same footprint, to mend a hold miss that sign-off found.
-# - The signal nets of the markers that the detailed router left
-#   (PLF_ECO_DRC_REPORT) lose their wires and are routed again, with the
-#   rest of the routing fixed. In run plf-route-5 the router ended its 57
-#   passes with one spacing marker on M3 beside the grid's via stack.
-#   The router follows the guides that the database keeps from the flow's
-#   global route. A new global route, even an incremental one, gives every
-#   net new guides, and on the routed top in run plf-route-6 the router then
-#   moved wires everywhere and found 268 markers in its first pass.
+# - A marker that the detailed router left (PLF_ECO_DRC_REPORT) between a
+#   signal wire and the grid loses the grid vias beside it. A marker
+#   between signal nets has their wires removed, and the router routes them
+#   again on the guides that the database keeps. A new global route would
+#   give every net new guides, and the router then moved wires everywhere
+#   (268 markers in its first pass on run plf-route-6). Even on the stored
+#   guides, the router found about 90 markers in the first fifth of its
+#   first pass on that layout, so a signal marker stops the make for a look.
 read_db $::env(PLF_ECO_SOURCE)
 set block [ord::get_db_block]
 
@@ -64,31 +64,90 @@ foreach line [split [read $swaps] \n] {
 }
 close $swaps
 
-# The router's markers
+# The router's markers, each with its nets, layer and box
 if {![file readable $::env(PLF_ECO_DRC_REPORT)]} {
   utl::error FLW 995 "No marker report $::env(PLF_ECO_DRC_REPORT) for the final ECO."
 }
 set channel [open $::env(PLF_ECO_DRC_REPORT)]
-set markers 0
-set marker_nets {}
+set markers {}
+set nets {}
 foreach line [split [read $channel] \n] {
   if {[regexp {^violation type:} $line]} {
-    incr markers
+    set nets {}
   } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         utl::error FLW 996 "The marker report names a net $name that the database lacks."
       }
-      if {[$net getSigType] in {SIGNAL CLOCK}} {
-        lappend marker_nets $net
-      }
+      lappend nets $net
     }
+  } elseif {[regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    lappend markers [list $nets $x0 $y0 $x1 $y1 $layer]
+  } elseif {[string trim $line] ne ""} {
+    utl::error FLW 998 "Unparsed line in $::env(PLF_ECO_DRC_REPORT): $line"
   }
 }
 close $channel
+puts "Final ECO: [llength $markers] router markers"
+
+# Mend a marker between a signal wire and the grid by removing the grid's
+# vias that have a shape on the marker's layer beside it. Such a marker lies
+# at a landing of the via stack from the M2 rails to an M7 strap (in runs
+# plf-route-5 and plf-route-6, one each on M3), and the rail keeps its other
+# stacks, one at every M7 strap. A marker between signal nets has its nets
+# routed again instead.
+set dbu [$block getDbUnitsPerMicron]
+set window [expr {round(0.1 * $dbu)}]
+set removed 0
+set marker_nets {}
+foreach marker $markers {
+  lassign $marker nets x0 y0 x1 y1 layer
+  set box_x0 [expr {round($x0 * $dbu) - $window}]
+  set box_y0 [expr {round($y0 * $dbu) - $window}]
+  set box_x1 [expr {round($x1 * $dbu) + $window}]
+  set box_y1 [expr {round($y1 * $dbu) + $window}]
+  set supplies {}
+  set signals {}
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies $net
+    } elseif {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend signals $net
+    }
+  }
+  if {[llength $supplies] == 0} {
+    lappend marker_nets {*}$signals
+  }
+  set before $removed
+  foreach net $supplies {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box xMax] < $box_x0 || [$box xMin] > $box_x1
+            || [$box yMax] < $box_y0 || [$box yMin] > $box_y1} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {$layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          continue
+        }
+        puts [format "Final ECO: %s via %s at (%.3f, %.3f) um removed beside the marker at (%s, %s) on %s" \
+          [$net getName] [$via getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          $x0 $y0 $layer]
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  if {[llength $supplies] && $removed == $before} {
+    utl::error FLW 999 "No grid via on $layer beside the marker at ($x0, $y0) um."
+  }
+}
 set marker_nets [lsort -unique $marker_nets]
-puts "Final ECO: [llength $marker_nets] signal nets of $markers router markers are routed again"
+puts "Final ECO: $removed grid vias removed, [llength $marker_nets] signal nets to route again"
 
 if {[llength $marker_nets]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -110,5 +169,5 @@ if {[llength $marker_nets]} {
   puts "Final ECO: routed again with no marker"
 }
 
-puts "Final ECO: $renamed nets renamed, $swapped cells swapped, [llength $marker_nets] nets routed again"
+puts "Final ECO: $renamed nets renamed, $swapped cells swapped, $removed grid vias removed, [llength $marker_nets] nets routed again"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
