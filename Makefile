@@ -120,9 +120,11 @@ ci-check-tests:
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-eco-plf bumps-plf
 SIGNOFF_RUNS := signoff-plf_slice signoff-plf_pruner signoff-plf
+SIGNOFF_STEPPING := stepping2-plf_slice stepping2-plf_pruner stepping2-plf \
+  signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf
 SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
   check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf check-ir-plf \
-  flat-timing trial-timing clock-report \
+  flat-timing flat-timing-stepping2 check-slvt-stepping2 trial-timing clock-report \
   shift-plf_slice shift-plf_pruner shift-plf fourstate fourstate-elaborated
 
 signoff_step = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
@@ -138,7 +140,7 @@ signoff_step = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 
 signoff:
 	@failed=""; \
-	$(foreach step,$(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS),$(call signoff_step,$(step));) \
+	$(foreach step,$(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_STEPPING) $(SIGNOFF_CHECKS),$(call signoff_step,$(step));) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -70,3 +70,23 @@ stepping2-plf:
 # The signoff command on one level's second stepping
 signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf: signoff-stepping2-%:
 	signoff run signoff/$*_stepping2.toml
+
+# Flat timing of the second stepping across its levels, as make flat-timing
+.PHONY: flat-timing-stepping2
+
+flat-timing-stepping2:
+	$(MAKE) --no-print-directory flat-timing PLF_TIMING_VARIANT=$(PLF_STEPPING) \
+	  PLF_TIMING_CHECKS=build/checks/$(PLF_STEPPING) PERIOD=$(PLF_STEPPING_PERIOD) PLF_PERIOD=$(PLF_STEPPING_PERIOD)
+
+# SLVT share of each level's second stepping, as make check-slvt-LEVEL
+.PHONY: check-slvt-stepping2
+
+check-slvt-stepping2:
+	@failed=""; \
+	for level in plf_slice plf_pruner plf; do \
+	  $(MAKE) --no-print-directory check-slvt-$$level CHECKS_DIR=build/checks/$(PLF_STEPPING) \
+	    CHECKS_ODB=$(PLF_ECO_ROOT)/build/$$level/results/asap7/$$level/$(PLF_STEPPING)/6_final.odb \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-slvt-stepping2: FAILED:$$failed"; exit 1; fi; \
+	echo "check-slvt-stepping2: PASS"
