@@ -124,7 +124,7 @@ SIGNOFF_STEPPING := stepping2-plf_slice stepping2-plf_pruner stepping2-plf \
   signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf
 SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
   check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf check-ir-plf \
-  flat-timing flat-timing-stepping2 check-slvt-stepping2 trial-timing clock-report \
+  flat-timing flat-timing-stepping2 check-slvt-stepping2 check-ir-stepping2 trial-timing clock-report \
   shift-plf_slice shift-plf_pruner shift-plf fourstate fourstate-elaborated
 
 signoff_step = mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \

@@ -90,3 +90,10 @@ check-slvt-stepping2:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-slvt-stepping2: FAILED:$$failed"; exit 1; fi; \
 	echo "check-slvt-stepping2: PASS"
+
+# The top's spread drop check on the second stepping, as make check-ir-plf
+.PHONY: check-ir-stepping2
+
+check-ir-stepping2:
+	$(MAKE) --no-print-directory check-ir-plf CHECKS_DIR=build/checks/$(PLF_STEPPING) \
+	  CHECKS_ODB=$(call stepping_results,plf)/6_final.odb PLF_IR_VARIANT=$(PLF_STEPPING)

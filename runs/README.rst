@@ -265,11 +265,56 @@ SRAM views are estimates.
      - see record
      - \-
 
+   * - `plf-route-7 <plf-route-7.rst>`_
+     - 43c72ff
+     - GDS, SIGNOFF OPEN (ir, 'tool:' rows)
+     - +34.7
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 3,466
+     - \-
+
+   * - `plf_slice-stepping2-1 <plf_slice-stepping2-1.rst>`_
+     - 43c72ff
+     - ECO round at 0.9615 ns, SIGNOFF OPEN (port skew)
+     - +16.6
+     - 0
+     - +26.5 / +4.9
+     - not routed again
+     - 0
+     - 3,729
+     - 51.4%
+
+   * - `plf_pruner-stepping2-1 <plf_pruner-stepping2-1.rst>`_
+     - 43c72ff
+     - ECO round at 0.9615 ns (no change), SIGNOFF PASS
+     - +23.5
+     - 0
+     - \- / +2.3
+     - not routed again
+     - 0
+     - 3,601
+     - 31.1%
+
+   * - `plf-stepping2-1 <plf-stepping2-1.rst>`_
+     - d1483f7
+     - ECO round at 0.9615 ns (no change), SIGNOFF FAIL (ir rows missing at the run, see record)
+     - +15.4
+     - 0
+     - +2.0 (FF)
+     - not routed again
+     - 0
+     - 3,466
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_ and `trial-0.9615-4 <trial-0.9615-4.rst>`_ (trial
 timing at 0.9615 ns, with flat timing, clock report, shift simulation and
-layout checks in the last two).
+layout checks in the last two). Those of run plf-route-7 and of the second
+stepping are in their own records.
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the
 figures of the signoff command. The commit is the one whose RTL and flow the run

@@ -8,7 +8,8 @@
 # into pieces of SEGMENT_UM
 # (scripts/ir_spread_lef.py; 0 leaves them whole, as sign-off's analysis
 # reads them), takes each instance's power from the top's sign-off run
-# (build/signoff/plf-base/power/instances.tsv, or PLF_IR_POWER_TSV), the
+# (build/signoff/plf-VARIANT/power/instances.tsv, or PLF_IR_POWER_TSV;
+# VARIANT is PLF_IR_VARIANT, base by default), the
 # feed points from signoff/plf_bumps.toml and the limit from
 # signoff/plf.limits.toml, and runs scripts/ir_spread.tcl in OUT. Exits with
 # 0 only when both nets pass.
@@ -17,7 +18,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 database=${1:?database}
 segment=${2:?segment in um}
 out=${3:?output folder}
-power_tsv=${PLF_IR_POWER_TSV:-$root/build/signoff/plf-base/power/instances.tsv}
+variant=${PLF_IR_VARIANT:-base}
+power_tsv=${PLF_IR_POWER_TSV:-$root/build/signoff/plf-$variant/power/instances.tsv}
 views=${PLF_IR_VIEWS:-$root/build}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$out"
@@ -52,13 +54,13 @@ done
 
 # Instance powers in watts, from the total_w column. The top's power run
 # gives each partition 0 W, since a partition's power is that of its own
-# sign-off run (power_mw in build/signoff/LEVEL-base/report.json), which the
+# sign-off run (power_mw in build/signoff/LEVEL-VARIANT/report.json), which the
 # drop analysis adds; the partitions take that power here too.
 awk -F '\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; if (!column["instance"] || !column["total_w"] || !column["cell"]) exit 2; next }
   NF && $column["cell"] !~ /^plf_(slice|pruner)$/ { print $column["instance"], $column["total_w"] }' "$power_tsv" > "$out/power.txt" \
   || fail "parse: $power_tsv has no instance, cell and total_w columns"
 for level in plf_slice plf_pruner; do
-  report=${PLF_IR_REPORTS:-$root/build/signoff}/$level-base/report.json
+  report=${PLF_IR_REPORTS:-$root/build/signoff}/$level-$variant/report.json
   watts=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'] / 1000.0)" "$report" 2>/dev/null) \
     || fail "power: no power_mw in $report"
   awk -F '\t' -v level=$level -v watts=$watts 'NR > 1 && $2 == level { print $1, watts }' "$power_tsv" >> "$out/power.txt"

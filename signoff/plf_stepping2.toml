@@ -38,8 +38,11 @@ modes = ["func"]
 period_ns = 0.9615
 uncertainty_ns = [0.008, 0.030]
 
+# The round may change no cell, and its database is then the base's own, so
+# the comparison starts from the base's DEF
+
 [frozen]
-start = "build/plf/results/asap7/plf/eco/6_final.odb"
+start = "build/plf/results/asap7/plf/eco/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "The second stepping changes only the threshold voltage of data-path cells, each swapped for a cell of the same footprint and pins, so the function, the placement, the clock tree and the wiring of the base are kept."
