@@ -14,9 +14,8 @@ stepping_views = $(PLF_ECO_ROOT)/build/$(1)/views-$(PLF_STEPPING)
 stepping_views_args = PLF_SLICE_VIEWS=$(call stepping_views,plf_slice) \
   PLF_PRUNER_VIEWS=$(call stepping_views,plf_pruner)
 
-# Start databases: the partitions end on their base variant, the top on its
-# final ECO
-stepping_source_plf_slice = $(PLF_ECO_ROOT)/build/plf_slice/results/asap7/plf_slice/base
+# Start databases: each level's final variant (flow/flow.mk, flow/top_eco.mk)
+stepping_source_plf_slice = $(PLF_ECO_ROOT)/build/plf_slice/results/asap7/plf_slice/eco
 stepping_source_plf_pruner = $(PLF_ECO_ROOT)/build/plf_pruner/results/asap7/plf_pruner/base
 stepping_source_plf = $(PLF_ECO_ROOT)/build/plf/results/asap7/plf/eco
 

@@ -47,25 +47,24 @@ plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
 
 PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 
-# Clock leaf ECO on a routed partition, in a flow variant of its own. It
-# reads the routed database of the base variant before fill, writes the
-# variant's 6_1_fill.odb, and the flow's final report and GDS steps then run
-# on it.
-# A level takes it with PLF_FINAL_VARIANT_LEVEL = eco. The slice would need
-# it, because four leaves of its gated clocks reach one flop each about 70 to
-# 95 um away, but its routing has not come out clean on the routed slice
-# (runs plf_slice-eco-1 and plf_slice-eco-2), so both levels end on their base
-# variant.
-PLF_FINAL_VARIANT_plf_slice = base
+# Final ECO on a routed partition, in a flow variant of its own. It reads
+# the base variant's filled database, swaps the clock leaf repeaters to the L
+# flavour (flow/common/eco_leaf_flavour.tcl) and writes the variant's
+# 6_1_fill.odb, and the flow's final report and GDS steps then run on it. A
+# level takes it with PLF_FINAL_VARIANT_LEVEL = eco. The slice needs it,
+# because a port register behind an R repeater lies 49 ps from the mean
+# arrival, against 48 ps at the second stepping's period. The pruner has
+# room, and ends on its base variant.
+PLF_FINAL_VARIANT_plf_slice = eco
 PLF_FINAL_VARIANT_plf_pruner = base
-PLF_ECO_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/eco_clock_leaves.tcl
+PLF_ECO_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/eco_leaf_flavour.tcl
+PLF_ECO_LEAF_REPEATER = BUFx4_ASAP7_75t_L
 plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_VARIANT_$(1))
 
 plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
   cp $(call plf_results,$(1))/6_1_fill.sdc $(call plf_final_results,$(1))/6_1_fill.sdc && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
-    PLF_ECO_SOURCE=$(call plf_results,$(1))/5_2_route.odb PLF_ECO_LEAF_REACH=60 \
-    PLF_ECO_LEAF_BUFFER=BUFx4_ASAP7_75t_L && \
+    PLF_ECO_SOURCE=$(call plf_results,$(1))/6_1_fill.odb PLF_ECO_LEAF_REPEATER=$(PLF_ECO_LEAF_REPEATER) && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-6_report && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-gds
 

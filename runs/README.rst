@@ -309,6 +309,17 @@ SRAM views are estimates.
      - 3,466
      - \-
 
+   * - `plf_slice-eco-3 <plf_slice-eco-3.rst>`_
+     - this record's commit
+     - final ECO (leaf repeaters to L), SIGNOFF PASS
+     - +24.5
+     - 0
+     - \- / +4.9
+     - not routed again
+     - 0
+     - 3,729
+     - 51.4%
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_ and `trial-0.9615-4 <trial-0.9615-4.rst>`_ (trial

@@ -73,8 +73,8 @@ plf_slice-base,excepted_endpoints,0
 plf_slice-base,exceptions,2
 plf_slice-base,hold_slack_ns,0.004943
 plf_slice-base,period_ns,1
-plf_slice-base,power_mw,30.9369
-plf_slice-base,setup_slack_ns,0.024558
+plf_slice-base,power_mw,30.9371
+plf_slice-base,setup_slack_ns,0.024543
 plf_slice-base,synth_cells,21919
 plf_slice-base,timed_endpoints,20050
 plf_slice-base,wire_length_um,179390

@@ -41,7 +41,7 @@ odb = "build/plf_slice/results/asap7/plf_slice/stepping2/6_final.odb"
 gds = "build/plf_slice/views-stepping2/plf_slice.gds"
 
 [frozen]
-start = "build/plf_slice/results/asap7/plf_slice/base/6_final.odb"
+start = "build/plf_slice/results/asap7/plf_slice/eco/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "The second stepping changes only the threshold voltage of data-path cells, each swapped for a cell of the same footprint and pins, so the function, the placement, the clock tree and the wiring of the base are kept."
