@@ -375,6 +375,14 @@ clocks reached single flops 70 to 95 um away (64.9 ps of clock slew against
 60 ps, run plf_slice-route-2), and a leaf of the top's register tree ran
 133 um along the channel's register band (89.4 ps, run plf-route-5).
 
+The slice's leaf repeaters are BUFx4 of R flavour while its tree is built,
+and a final ECO on the routed slice swaps them to the L flavour
+(``flow/common/eco_leaf_flavour.tcl``), which has the same footprint. The
+port registers behind them then lie at most 35.6 ps from the mean arrival at
+the slow corner, against 49.0 ps with R repeaters. The limit is 5% of the
+period, so at the second stepping's 961.5 ps it is 48.08 ps, which the R
+repeaters missed (runs plf_slice-stepping2-1 and plf_slice-eco-3).
+
 The partitions' clock pins face the channel (slices at the middle of their
 south edge, the pruner on its north edge near x = 292 um), and the top
 region takes its clock at its north edge. SRAM clock pins join the register

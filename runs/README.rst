@@ -310,9 +310,20 @@ SRAM views are estimates.
      - \-
 
    * - `plf_slice-eco-3 <plf_slice-eco-3.rst>`_
-     - this record's commit
+     - 1e14ce6
      - final ECO (leaf repeaters to L), SIGNOFF PASS
      - +24.5
+     - 0
+     - \- / +4.9
+     - not routed again
+     - 0
+     - 3,729
+     - 51.4%
+
+   * - `plf_slice-stepping2-2 <plf_slice-stepping2-2.rst>`_
+     - 1e14ce6
+     - ECO round at 0.9615 ns (2 swaps), SIGNOFF PASS
+     - +16.6
      - 0
      - \- / +4.9
      - not routed again

@@ -21,7 +21,7 @@ other two changed no port register. Worst setup (-13.9 ps at 961.5 ps) and
 worst hold at FF (+4.9 ps) did not move.
 
 The slice now ends on a final ECO of its own (flow variant ``eco``,
-``flow/common/eco_leaf_flavour.tcl``, commit of this record). It reads the
+``flow/common/eco_leaf_flavour.tcl``, commit 1e14ce6). It reads the
 base variant's filled database, swaps every leaf repeater to
 ``PLF_ECO_LEAF_REPEATER`` after checking that outline and pin shapes are
 the same, and the flow's final report and GDS steps run on the result. No

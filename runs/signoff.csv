@@ -89,8 +89,8 @@ plf_slice-stepping2,excepted_endpoints,0
 plf_slice-stepping2,exceptions,2
 plf_slice-stepping2,hold_slack_ns,0.004943
 plf_slice-stepping2,period_ns,0.9615
-plf_slice-stepping2,power_mw,31.7872
-plf_slice-stepping2,setup_slack_ns,0.016599
+plf_slice-stepping2,power_mw,31.7874
+plf_slice-stepping2,setup_slack_ns,0.016584
 plf_slice-stepping2,synth_cells,21919
 plf_slice-stepping2,timed_endpoints,20050
 plf_slice-stepping2,wire_length_um,179390

@@ -27,7 +27,9 @@ its commit.
 Base revision, 1.0 GHz:
 
 - `plf_pruner`: SIGNOFF PASS (run `plf_pruner-route-2`).
-- `plf_slice`: SIGNOFF PASS (run `plf_slice-route-3`).
+- `plf_slice`: SIGNOFF PASS (run `plf_slice-eco-3`: the routed slice of
+  run `plf_slice-route-3` with its clock leaf repeaters swapped to the L
+  flavour).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
   OPEN (run `plf-route-7`). Every check passes but `ir`, which is open on
   two 'tool:' rows: sign-off's drop analysis puts each partition pin
@@ -40,10 +42,8 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 `signoff/LEVEL_stepping2.toml`):
 
 - `plf_pruner`: SIGNOFF PASS with no cell changed (run `plf_pruner-stepping2-1`).
-- `plf_slice`: SIGNOFF OPEN (run `plf_slice-stepping2-1`), 2 cells swapped
-  (0.008%), setup +16.6 ps. Open: port skew 49.04 ps against 48.08 ps (5%
-  of the period) on one register behind a clock leaf repeater of the base;
-  the clock tree is frozen for the stepping.
+- `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-2`), 2 cells swapped
+  (0.008%), setup +16.6 ps, port skew 35.6 ps against 48.08 ps.
 - `plf`: no cell changed, setup +15.4 ps (run `plf-stepping2-1`). Its full
   run failed `ir` only because the base's 'tool:' rows do not cover its
   configuration; with rows of its own `ir` is open, and `levels` is open
@@ -133,8 +133,8 @@ Closed:
 - The interface specification, the two protocol models, the RTL of every
   unit, the reference model and the twelve-run testbench (all pass, both
   rates at 4.00, 100% of lines and branches at every level).
-- The pruner and the slice, signed off at 1.0 GHz; the pruner's second
-  stepping signed off at 961.5 ps.
+- The pruner and the slice, signed off at 1.0 GHz and in the second
+  stepping at 961.5 ps.
 - The top routed clean (run `plf-route-7`): every lockup latch beside its
   lockup leaf (no clock pin over 60 ps), no router marker, hold met at
   every corner, and every sign-off check passing but `ir` ('tool:' rows).
@@ -163,12 +163,6 @@ Open, each with its reason (`signoff/pending` has the rows):
   the pins whole it gives sign-off's figures (4.99% and 7.84%); with them
   cut it reads 0.99% and 0.69% (1.03% and 0.72% in the stepping). It stands
   in for sign-off's `ir` at the top, whose rows give the reason as 'tool:'.
-- Slice, second stepping: port skew 49.04 ps against 48.08 ps on
-  `u_response.main_rsp[10]`, whose clock comes through the base's leaf
-  repeater (a BUFx4 of R flavour). The base passes at 49.0 of 50 ps. The
-  clock tree is frozen for the stepping, so the mend is in the base's
-  repeater setting (`PLF_LEAF_REPEATER`), at its next build, which then
-  needs the top built again.
 - Top, second stepping: its last full sign-off run lacked its own 'tool:'
   rows for `ir` and so ended FAIL; with them, `--only power,ir` gives
   open. A full run with the rows was not made.
