@@ -37,12 +37,15 @@ plf_stamped = $(plf_stamps) restore $(1) && { \
   $(call plf_orfs,$(1)) $(2); status=$$?; \
   $(plf_stamps) record $(1); exit $$status; }
 
-# Report a stage once for each new database
-plf_report_stale = if [ -e $(call plf_logs,$(1))/$(2)_report_shift.log ] \
-  && [ ! $(call plf_results,$(1))/$(2).odb -nt $(call plf_logs,$(1))/$(2)_report_shift.log ]; then \
+# Report a stage once for each new database. The report keeps the
+# database's SHA-1, since the stage stamps date kept results anew.
+plf_report_stamp = $(call plf_logs,$(1))/$(2)_report.sha1
+plf_report_stale = if [ -e $(call plf_report_stamp,$(1),$(2)) ] \
+  && sha1sum --check --status $(call plf_report_stamp,$(1),$(2)); then \
     echo "Report of $(2) is up to date"; \
   else \
     $(call plf_report,$(1),$(2)); \
+    sha1sum $(call plf_results,$(1))/$(2).odb > $(call plf_report_stamp,$(1),$(2)); \
   fi
 
 PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
