@@ -3,8 +3,12 @@
 # The top ends on the flow variant eco: flow/plf_eco/eco_final.tcl renames the
 # nets that share a name with an instance, swaps the threshold voltage of
 # the cells listed in flow/plf_eco/eco_swaps.txt, and routes again the nets
-# of any marker that the detailed router left, and the
-# flow's final report and layout steps then run on its database. It reads the
+# of any marker that the detailed router left. A hold round of
+# eco/vt_swap.tcl then gives cells on the worst hold paths at the fast
+# corner a slower flavour of their footprint, on parasitics extracted from
+# the routed database, in the flow mode of constraints/plf.sdc, which times
+# the functional and the shift paths together. The flow's final report and
+# layout steps then run on its database. It reads the
 # base variant's filled database and runs again at each make final-eco-plf.
 # This file and flow/plf_eco/ stand apart from flow/top.mk and flow/plf/,
 # which are inputs of the top's stages in scripts/stage_stamps.sh: the final
@@ -12,6 +16,15 @@
 
 PLF_FINAL_VARIANT_plf = eco
 PLF_TOP_ECO_RESULTS = $(PLF_FLOW_ROOT)/build/plf/results/asap7/plf/eco
+
+# Hold round: hold target in ps at the fast corner, and the setup slack in
+# ps at the slow corner that every path through a swapped cell keeps. The
+# floor is the second stepping's 38.5 ps cut of the period and 6.5 ps to
+# spare, so that no hold swap takes margin that the stepping needs. Run
+# plf-route-8's layout left 25 endpoints up to 5.7 ps under hold after the
+# flow's own repair, which inserts buffers only before routing.
+PLF_TOP_HOLD_TARGET = 3
+PLF_TOP_HOLD_SETUP_FLOOR = 45
 
 .PHONY: final-eco-plf
 
@@ -22,5 +35,13 @@ final-eco-plf: final-plf
 	  RUN_LOG_NAME_STEM=6_eco PLF_ECO_SOURCE=$(call plf_results,plf)/6_1_fill.odb \
 	  PLF_ECO_SWAPS=$(PLF_FLOW_ROOT)/flow/plf_eco/eco_swaps.txt \
 	  PLF_ECO_DRC_REPORT=$(PLF_FLOW_ROOT)/build/plf/reports/asap7/plf/base/5_route_drc.rpt
+	$(call plf_orfs,plf) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_hold PLF_ECO_SIDE=hold SIGNOFF_MODE=flow PLF_PERIOD=1000 \
+	  PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb PLF_ECO_SPEF_SLOW=extract PLF_ECO_SPEF_FAST=extract \
+	  PLF_SDC=$(PLF_FLOW_ROOT)/constraints/plf.sdc \
+	  PLF_ECO_SETUP_TARGET=0 PLF_ECO_HOLD_TARGET=$(PLF_TOP_HOLD_TARGET) \
+	  PLF_ECO_HOLD_SETUP_FLOOR=$(PLF_TOP_HOLD_SETUP_FLOOR) PLF_ECO_ENDPOINTS=50 PLF_ECO_MAX_SWAPS=400 \
+	  PLF_ECO_SWAP_LIST=$(PLF_TOP_ECO_RESULTS)/hold_swaps.txt
+	cp $(call plf_results,plf)/6_1_fill.sdc $(PLF_TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call plf_orfs,plf) FLOW_VARIANT=eco do-6_report
 	$(call plf_orfs,plf) FLOW_VARIANT=eco do-gds
