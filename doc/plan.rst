@@ -507,6 +507,20 @@ for the top's round. Each round records the instances changed and the SLVT
 share in its run record. The base revision is tagged as the rollback point
 once every level of it passes sign-off.
 
+The top's base ends on a final ECO on its routed database (``make
+final-eco-plf``), and since run plf-route-8 that ECO has a hold round of the
+same script: it extracts the parasitics of the routed database, and for each
+endpoint under 3 ps of hold at the fast corner, in the flow mode of the
+constraints (functional and shift paths together), it gives one data-side
+cell of the path, the launching register included, the next slower
+threshold voltage (SL to L, L to R), the cell that gains the most, so long
+as every path through it keeps 45 ps of setup at the slow corner: the
+second stepping's 38.5 ps cut and 6.5 ps to spare. The flow's own hold
+repair inserts buffers before detailed routing, and the top's routed
+parasitics have left a few endpoints a few picoseconds under hold after it
+(25 endpoints, 5.7 ps at worst, in an earlier build on the same views,
+whose database was lost with its machine before it was recorded).
+
 RTL freeze
 ----------
 

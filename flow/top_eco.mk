@@ -20,9 +20,10 @@ PLF_TOP_ECO_RESULTS = $(PLF_FLOW_ROOT)/build/plf/results/asap7/plf/eco
 # Hold round: hold target in ps at the fast corner, and the setup slack in
 # ps at the slow corner that every path through a swapped cell keeps. The
 # floor is the second stepping's 38.5 ps cut of the period and 6.5 ps to
-# spare, so that no hold swap takes margin that the stepping needs. Run
-# plf-route-8's layout left 25 endpoints up to 5.7 ps under hold after the
-# flow's own repair, which inserts buffers only before routing.
+# spare, so that no hold swap takes margin that the stepping needs. A build
+# of the top on the views of run plf_slice-eco-3, whose database was lost
+# before it was recorded, left 25 endpoints up to 5.7 ps under hold after
+# the flow's own repair, which inserts buffers only before routing.
 PLF_TOP_HOLD_TARGET = 3
 PLF_TOP_HOLD_SETUP_FLOOR = 45
 
