@@ -1,0 +1,79 @@
+plf-route-8: the top on the L-repeater slice views, with the final ECO's hold round
+===================================================================================
+
+The top built from an empty build folder by ``make final-eco-plf bumps-plf``
+on 12 threads, on the views of runs plf_slice-eco-3 and plf_pruner-route-2
+(both rebuilt in the same session, with the same sign-off figures as their
+records), with the flow of commit 424d1fb. What changed since run
+plf-route-7: the slice views carry the L clock leaf repeaters of the
+slice's final ECO, and the top's final ECO has a hold round
+(``eco/vt_swap.tcl`` with ``PLF_ECO_SIDE=hold``, ``flow/top_eco.mk``).
+The placement differs from run plf-route-7's, as every build of the top
+has so far, so the figures are not a controlled comparison.
+
+Global routing: no overflow (16.82% used); functional setup +15.7 ps at the
+slow corner, flow-mode hold +9.8 ps at the fast corner. Detailed routing
+took 1 h 21 min (peak 26.7 GB) and ended with no marker after 57
+optimization passes (15033, 3657, 3529, 320, 106, 54, 43, 39, 39, 10, ...,
+then a single marker for about 20 passes before the last). The final ECO's
+marker, rename and list steps had nothing to do.
+
+Hold round (flow mode of ``constraints/plf.sdc``, target 3 ps, setup floor
+45 ps through each swapped cell)::
+
+  Timing ECO: before, worst setup 17.99 ps (0 endpoints under 0.0), worst hold -11.67 ps (60 endpoints under 3.0)
+  Timing ECO: after, worst setup 17.99 ps (0 endpoints under 0), worst hold -8.23 ps (2 endpoints under 0)
+  Timing ECO: 69 cells swapped of 27436 (0.25%), SLVT 271 (0.99%)
+
+The swaps: 34 BUFx2, 24 scan flops (launching registers), and 11 other
+cells, each L to R. The two endpoints left are ``u_events2`` and
+``u_events0.hb_peer_capture[2]``, fed from the ports ``hb2_peer[2]`` and
+``hb0_peer[2]`` through buffers that are all R already. The flow mode has
+the inputs arrive 10 ps early (the repair margin of the constraints), and
+in the sign-off modes the same path reads +1.8 ps (func) and +22.4 ps
+(shift); the worst hold in func is +1.64 ps (``u_liveness.quiet_met[60]``).
+A hold round in the flow mode thus asks 10 ps more of the input paths
+than sign-off does.
+
+Sign-off
+--------
+
+``signoff run signoff/plf.toml -j 4 --record`` on the final ECO's
+database: SIGNOFF FAIL. Slack, corners, electrical, equivalence, bench,
+gatesim, mutants, coverage and the other checks pass; hold is met in both
+modes at every corner. It fails on:
+
+- ``routing``, 5 of 22 items: thousands of spacing markers, mostly
+  Corner_Spacing on M2 to M5 (484, 2485, 1057, 147), and a few end-of-line
+  and metal spacing markers (``net5815`` on M2 at (76.96, 57.90) um,
+  ``net6400`` on M3, ``net6163`` on M4), where the detailed router's own
+  check ended on none. Run plf-route-7's database, made without the hold
+  round, passed this check.
+- ``lvs``, 6 of 7: two M2 shapes of the database, at (56.994, 6.057) and
+  (56.994, 9.603) um, are missing from the GDS.
+- ``clocks``, port skew: 63.4 ps at SS (58.3 TT, 56.9 FF) against 50 ps,
+  at ``u_ahb_slave.address[0]``, 14 of 141 port registers over. Run
+  plf-route-7 met it; the leaf of that register lies elsewhere in this
+  placement.
+- ``ir``: open on its 'tool:' rows, as in run plf-route-7.
+
+Diagnosis, not yet confirmed: the hold round is the first step that writes
+the database in a session that also extracted parasitics
+(``extract_parasitics``), and the stepping rounds, which read the
+parasitics from a file, left the routing check clean. The two missing GDS
+shapes and the new markers both point at wires changed in that write. Not
+yet done: a comparison of the routed wires of the base and final ECO
+databases, and a round that reads parasitics extracted in a session of its
+own.
+
+Own checks on this layout
+-------------------------
+
+- Channels PASS, SLVT PASS, shift simulation of the top's chains PASS,
+  clock report written.
+- Flat timing FAIL: hold -2.2 ps at the fast corner, 7 endpoints inside
+  slices 0 and 1 (5 and 2), in both modes; setup +7.2 ps at the slow
+  corner; the top's own logic +1.6 ps of hold.
+- Trial timing at 961.5 ps: 6 endpoints fail flat, -15.9 ps at worst.
+- Spread drop (``make check-ir-plf``) not run: it reads the instance powers
+  of the sign-off run, which it started before.
