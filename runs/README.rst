@@ -331,6 +331,17 @@ SRAM views are estimates.
      - 3,729
      - 51.4%
 
+   * - `plf-route-8 <plf-route-8.rst>`_
+     - 424d1fb
+     - GDS, SIGNOFF FAIL (routing, lvs, port skew; ir 'tool:' rows)
+     - +18.0
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 (router); thousands by sign-off
+     - see record
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_ and `trial-0.9615-4 <trial-0.9615-4.rst>`_ (trial

@@ -31,11 +31,19 @@ Base revision, 1.0 GHz:
   run `plf_slice-route-3` with its clock leaf repeaters swapped to the L
   flavour).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  OPEN (run `plf-route-7`). Every check passes but `ir`, which is open on
-  two 'tool:' rows: sign-off's drop analysis puts each partition pin
+  FAIL in its last run (`plf-route-8`, on the slice's L-repeater views and
+  with the final ECO's new hold round): hold is met, but `routing` finds
+  thousands of spacing markers that the router did not report, `lvs` two
+  M2 shapes missing from the GDS, and `clocks` a port skew of 63.4 ps
+  against 50 ps; the cause of the first two is suspected in the hold
+  round's database write and not yet confirmed (`runs/plf-route-8.rst`).
+  The run before, `plf-route-7` (on the slice's earlier views, whose
+  second stepping missed port skew), was OPEN on `ir` alone, on two
+  'tool:' rows: sign-off's drop analysis puts each partition pin
   shape's current on one node and reads 4.99% (VDD) and 7.85% (VSS)
   against 2.5%; the project's own check with the partitions' current spread
-  along their pins reads 0.99% and 0.69% and stands in.
+  along their pins reads 0.99% and 0.69% and stands in. The figures below
+  for the top are those of `plf-route-7`.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -149,6 +157,15 @@ Closed:
 - RTL freeze.
 
 Open, each with its reason (`signoff/pending` has the rows):
+
+- The top's last build (run `plf-route-8`) fails sign-off on `routing`,
+  `lvs` and `clocks` (port skew), and flat hold at the fast corner is
+  -2.2 ps in slices 0 and 1 on it. Its second stepping was not run.
+  `make final-eco-plf` as committed makes this layout's kind of database,
+  not run `plf-route-7`'s.
+- The final ECO's hold round runs in the flow mode of the constraints,
+  which has the inputs arrive 10 ps early, so it leaves two input paths
+  under its target that sign-off meets (+1.8 ps).
 
 - Top `ir` in both revisions: sign-off's static drop is 4.99% on VDD and
   7.85% on VSS against 2.5% (5.11% and 8.03% in the stepping), worst at
