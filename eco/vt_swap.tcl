@@ -7,9 +7,10 @@
 # slower flavour (SL to L, L to R), and keeps every path through a swapped
 # cell above a setup floor. No cell moves and no wire changes.
 #
-# PLF_ECO_SPEF_SLOW and PLF_ECO_SPEF_FAST name the parasitics of each corner,
-# or, set to "extract", have them extracted here from the routed database
-# with the platform's extraction rules, as the flow's final report does.
+# PLF_ECO_SPEF_SLOW and PLF_ECO_SPEF_FAST name the parasitics of each corner.
+# They are never extracted in this session, since the database it writes
+# would then carry the extractor's new encoding of every wire
+# (eco/extract.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,17 +36,8 @@ if {$side ni {setup hold}} {
 
 # Load the routed database and its extracted parasitics
 read_db [need_file $::env(PLF_ECO_SOURCE)]
-if {$::env(PLF_ECO_SPEF_SLOW) eq "extract" && $::env(PLF_ECO_SPEF_FAST) eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [need_file $::env(RCX_RULES)]
-  set spef $::env(RESULTS_DIR)/6_eco_$::env(SIGNOFF_MODE).spef
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-} else {
-  read_spef -corner slow [need_file $::env(PLF_ECO_SPEF_SLOW)]
-  read_spef -corner fast [need_file $::env(PLF_ECO_SPEF_FAST)]
-}
+read_spef -corner slow [need_file $::env(PLF_ECO_SPEF_SLOW)]
+read_spef -corner fast [need_file $::env(PLF_ECO_SPEF_FAST)]
 set ::clock_tree_built 1
 puts "Timing ECO: $side round, $::env(PLF_SDC) in mode $::env(SIGNOFF_MODE) at $::env(PLF_PERIOD) ps"
 read_sdc [need_file $::env(PLF_SDC)]

@@ -6,8 +6,9 @@
 # of any marker that the detailed router left. A hold round of
 # eco/vt_swap.tcl then gives cells on the worst hold paths at the fast
 # corner a slower flavour of their footprint, on parasitics extracted from
-# the routed database, in the flow mode of constraints/plf.sdc, which times
-# the functional and the shift paths together. The flow's final report and
+# the routed database in a session of its own (eco/extract.tcl), in the
+# flow mode of constraints/plf.sdc, which times the functional and the shift
+# paths together. The flow's final report and
 # layout steps then run on its database. It reads the
 # base variant's filled database and runs again at each make final-eco-plf.
 # This file and flow/plf_eco/ stand apart from flow/top.mk and flow/plf/,
@@ -36,9 +37,12 @@ final-eco-plf: final-plf
 	  RUN_LOG_NAME_STEM=6_eco PLF_ECO_SOURCE=$(call plf_results,plf)/6_1_fill.odb \
 	  PLF_ECO_SWAPS=$(PLF_FLOW_ROOT)/flow/plf_eco/eco_swaps.txt \
 	  PLF_ECO_DRC_REPORT=$(PLF_FLOW_ROOT)/build/plf/reports/asap7/plf/base/5_route_drc.rpt
+	$(call plf_orfs,plf) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/extract.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_extract PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb \
+	  PLF_ECO_SPEF=$(PLF_TOP_ECO_RESULTS)/6_eco.spef
 	$(call plf_orfs,plf) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/vt_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_hold PLF_ECO_SIDE=hold SIGNOFF_MODE=flow PLF_PERIOD=1000 \
-	  PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb PLF_ECO_SPEF_SLOW=extract PLF_ECO_SPEF_FAST=extract \
+	  PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb PLF_ECO_SPEF_SLOW=$(PLF_TOP_ECO_RESULTS)/6_eco.spef PLF_ECO_SPEF_FAST=$(PLF_TOP_ECO_RESULTS)/6_eco.spef \
 	  PLF_SDC=$(PLF_FLOW_ROOT)/constraints/plf.sdc \
 	  PLF_ECO_SETUP_TARGET=0 PLF_ECO_HOLD_TARGET=$(PLF_TOP_HOLD_TARGET) \
 	  PLF_ECO_HOLD_SETUP_FLOOR=$(PLF_TOP_HOLD_SETUP_FLOOR) PLF_ECO_ENDPOINTS=50 PLF_ECO_MAX_SWAPS=400 \
