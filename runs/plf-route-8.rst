@@ -57,17 +57,34 @@ modes at every corner. It fails on:
   placement.
 - ``ir``: open on its 'tool:' rows, as in run plf-route-7.
 
-Diagnosis, not yet confirmed: the hold round is the first step that writes
-the database in a session that also extracted parasitics
-(``extract_parasitics``), and the stepping rounds, which read the
-parasitics from a file, left the routing check clean. The two missing GDS
-shapes and the new markers both point at wires changed in that write. Not
-yet done: a comparison of the routed wires of the base and final ECO
-databases, and a round that reads parasitics extracted in a session of its
-own.
+Diagnosis and fix
+-----------------
+
+The hold round was the first step that wrote the database in a session
+that had also extracted parasitics (``extract_parasitics``); the stepping
+rounds read theirs from a file. The DEF of the final ECO's database had
+its NETS section differ from the routed base's in 830,335 diff lines:
+every wire was encoded anew (for ``_00003_``, say, the base's separate M2
+and M3 segments with their extensions had become one path of vias). With
+the extraction moved to a session of its own that writes no database
+(``eco/extract.tcl``, commit 6269aa8), ``make final-eco-plf`` made
+the same 69 swaps on the same layout, its DEF has the same NETS as the
+routed base and differs in the 69 swapped components alone, and
+``signoff run signoff/plf.toml --only routing,lvs`` passes both (6 of 6
+and 7 of 7 items).
+
+The port skew stays: the late port registers are ``u_ahb_slave.address[*]``
+(487 ps against a mean of 424 ps at SS) on the leaf
+``clkbuf_leaf_23_clk_regs``, whose branch buffer ``clkbuf_3_1_1_clk_regs``
+drives 22 loads (45 fF); 14 port registers in all lie over. An SL flavour
+of that leaf, timed in OpenROAD alone and not applied, would make them
+14 ps earlier, which leaves about 49 ps against 50 ps and does not reach
+the other registers over, so no swap was made.
 
 Own checks on this layout
 -------------------------
+
+On the database with the rewritten wires (before the fix):
 
 - Channels PASS, SLVT PASS, shift simulation of the top's chains PASS,
   clock report written.

@@ -31,12 +31,14 @@ Base revision, 1.0 GHz:
   run `plf_slice-route-3` with its clock leaf repeaters swapped to the L
   flavour).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  FAIL in its last run (`plf-route-8`, on the slice's L-repeater views and
-  with the final ECO's new hold round): hold is met, but `routing` finds
-  thousands of spacing markers that the router did not report, `lvs` two
-  M2 shapes missing from the GDS, and `clocks` a port skew of 63.4 ps
-  against 50 ps; the cause of the first two is suspected in the hold
-  round's database write and not yet confirmed (`runs/plf-route-8.rst`).
+  FAIL in its last full run (`plf-route-8`, on the slice's L-repeater views
+  and with the final ECO's new hold round): hold is met, but `routing`
+  found thousands of spacing markers and `lvs` two M2 shapes missing from
+  the GDS, because the hold round wrote the database in a session that had
+  extracted parasitics, which encodes every wire anew; and `clocks` finds
+  a port skew of 63.4 ps against 50 ps. With the extraction in a session of
+  its own (commit 6269aa8) the same layout passes `routing` and `lvs`
+  (`--only` run); the port skew stays open (`runs/plf-route-8.rst`).
   The run before, `plf-route-7` (on the slice's earlier views, whose
   second stepping missed port skew), was OPEN on `ir` alone, on two
   'tool:' rows: sign-off's drop analysis puts each partition pin
@@ -158,11 +160,12 @@ Closed:
 
 Open, each with its reason (`signoff/pending` has the rows):
 
-- The top's last build (run `plf-route-8`) fails sign-off on `routing`,
-  `lvs` and `clocks` (port skew), and flat hold at the fast corner is
-  -2.2 ps in slices 0 and 1 on it. Its second stepping was not run.
-  `make final-eco-plf` as committed makes this layout's kind of database,
-  not run `plf-route-7`'s.
+- The top's last build (run `plf-route-8`) misses port skew (63.4 ps
+  against 50 ps at SS, `u_ahb_slave.address[*]` on a slow leaf), and flat
+  hold at the fast corner read -2.2 ps in slices 0 and 1 on its first
+  database. Its second stepping was not run. The top's placement differs
+  at each build, so `make final-eco-plf` does not remake run
+  `plf-route-7`'s layout.
 - The final ECO's hold round runs in the flow mode of the constraints,
   which has the inputs arrive 10 ps early, so it leaves two input paths
   under its target that sign-off meets (+1.8 ps).
