@@ -333,13 +333,13 @@ SRAM views are estimates.
 
    * - `plf-route-8 <plf-route-8.rst>`_
      - 424d1fb
-     - GDS, SIGNOFF FAIL (routing, lvs, port skew; ir 'tool:' rows)
-     - +18.0
+     - GDS, SIGNOFF FAIL (port skew; ir 'tool:' rows), after the extraction fix (6269aa8); routing and lvs failed before it
+     - +26.3
      - 0
-     - +1.6 (FF)
+     - +1.1 (FF)
      - 0
-     - 0 (router); thousands by sign-off
-     - see record
+     - 0
+     - 3,548
      - \-
 
 The own checks' runs on the routed layouts are recorded apart:

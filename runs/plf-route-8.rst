@@ -81,6 +81,20 @@ of that leaf, timed in OpenROAD alone and not applied, would make them
 14 ps earlier, which leaves about 49 ps against 50 ps and does not reach
 the other registers over, so no swap was made.
 
+Full sign-off of the mended database
+------------------------------------
+
+``signoff run signoff/plf.toml -j 4 --record`` on the final ECO's
+database with the extraction apart (commit 6269aa8)::
+
+  SIGNOFF FAIL plf-base (not signed off): 27 passed; failed: clocks; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, lvs, slack and every other check pass: setup +26.3 ps at SS,
+hold +1.1 ps, power 206.9 mW, 335,630 um of wire, cell area 3,547.5 um2.
+``clocks`` fails on port skew alone (63.4 ps SS, 58.3 TT, 56.9 FF against
+50 ps), and ``ir`` is open on its 'tool:' rows. The failing run wrote no
+row to ``runs/signoff.csv``.
+
 Own checks on this layout
 -------------------------
 

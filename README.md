@@ -37,8 +37,10 @@ Base revision, 1.0 GHz:
   the GDS, because the hold round wrote the database in a session that had
   extracted parasitics, which encodes every wire anew; and `clocks` finds
   a port skew of 63.4 ps against 50 ps. With the extraction in a session of
-  its own (commit 6269aa8) the same layout passes `routing` and `lvs`
-  (`--only` run); the port skew stays open (`runs/plf-route-8.rst`).
+  its own (commit 6269aa8) the same layout passes `routing` and `lvs`,
+  and its full run is SIGNOFF FAIL on `clocks` (port skew) alone, with
+  `ir` open on its 'tool:' rows (setup +26.3 ps, hold +1.1 ps;
+  `runs/plf-route-8.rst`).
   The run before, `plf-route-7` (on the slice's earlier views, whose
   second stepping missed port skew), was OPEN on `ir` alone, on two
   'tool:' rows: sign-off's drop analysis puts each partition pin
