@@ -108,3 +108,10 @@ On the database with the rewritten wires (before the fix):
 - Trial timing at 961.5 ps: 6 endpoints fail flat, -15.9 ps at worst.
 - Spread drop (``make check-ir-plf``) not run: it reads the instance powers
   of the sign-off run, which it started before.
+
+On the mended database (commit 6269aa8): spread drop PASS, 0.69% on VDD
+(4.9 mV) and 0.65% on VSS (4.5 mV) against 2.5%; flat timing the same as
+above (FAIL: hold -2.2 ps at the fast corner, 7 endpoints in slices 0 and
+1, in both modes; setup +7.2 ps at SS). The flat hold misses lie inside
+the slices, where the slice's own sign-off reads +4.9 ps; they are not
+mended, and the top's hold round does not reach them.

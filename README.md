@@ -164,8 +164,9 @@ Open, each with its reason (`signoff/pending` has the rows):
 
 - The top's last build (run `plf-route-8`) misses port skew (63.4 ps
   against 50 ps at SS, `u_ahb_slave.address[*]` on a slow leaf), and flat
-  hold at the fast corner read -2.2 ps in slices 0 and 1 on its first
-  database. Its second stepping was not run. The top's placement differs
+  hold at the fast corner reads -2.2 ps (7 endpoints inside slices 0 and
+  1, where the slice alone reads +4.9 ps); its spread drop is 0.69% and
+  0.65%. Its second stepping was not run. The top's placement differs
   at each build, so `make final-eco-plf` does not remake run
   `plf-route-7`'s layout.
 - The final ECO's hold round runs in the flow mode of the constraints,
