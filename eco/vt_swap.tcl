@@ -6,25 +6,9 @@
 # side of the worst hold paths, the launching register included, the next
 # slower flavour (SL to L, L to R), and keeps every path through a swapped
 # cell above a setup floor. No cell moves and no wire changes.
-#
-# PLF_ECO_SPEF_SLOW and PLF_ECO_SPEF_FAST name the parasitics of each corner.
-# They are never extracted in this session, since the database it writes
-# would then carry the extractor's new encoding of every wire
-# (eco/extract.tcl).
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-proc fail {message} {
-  utl::error FLW 1001 "Timing ECO: $message"
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    fail "missing input $path"
-  }
-  return $path
-}
+set ::plf_eco_round "Timing ECO"
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set side setup
 if {[info exists ::env(PLF_ECO_SIDE)]} {
@@ -34,11 +18,6 @@ if {$side ni {setup hold}} {
   fail "unknown side $side"
 }
 
-# Load the routed database and its extracted parasitics
-read_db [need_file $::env(PLF_ECO_SOURCE)]
-read_spef -corner slow [need_file $::env(PLF_ECO_SPEF_SLOW)]
-read_spef -corner fast [need_file $::env(PLF_ECO_SPEF_FAST)]
-set ::clock_tree_built 1
 puts "Timing ECO: $side round, $::env(PLF_SDC) in mode $::env(SIGNOFF_MODE) at $::env(PLF_PERIOD) ps"
 read_sdc [need_file $::env(PLF_SDC)]
 set_propagated_clock [all_clocks]
@@ -48,19 +27,6 @@ set setup_target $::env(PLF_ECO_SETUP_TARGET)
 set hold_target $::env(PLF_ECO_HOLD_TARGET)
 set path_limit $::env(PLF_ECO_ENDPOINTS)
 set swap_limit $::env(PLF_ECO_MAX_SWAPS)
-
-# The worst slack of a side, read from the worst path of each group. After a
-# swap, sta::worst_slack -max was seen to read -1010 ps on the pruner where
-# the worst path read +52.2 ps, as it also did once the database was loaded
-# again.
-proc worst {side} {
-  set worst 1e30
-  foreach end [find_timing_paths -path_delay [dict get {setup max hold min} $side] \
-      -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [$end slack] * 1e12)}]
-  }
-  return $worst
-}
 
 proc count_ends {side target} {
   set check [dict get {setup max hold min} $side]
@@ -72,23 +38,10 @@ puts [format "Timing ECO: before, worst setup %.2f ps (%d endpoints under %.1f),
   [worst setup] [count_ends setup $setup_target] $setup_target \
   [worst hold] [count_ends hold $hold_target] $hold_target]
 
-# The other flavour of a standard cell, one step faster (R to L, L to SL) in
-# a setup round and one step slower in a hold round, if it has the same
-# footprint
+# The other flavour of a standard cell (eco/eco_session.tcl): faster in a
+# setup round, slower in a hold round
 proc other_master {master side} {
-  set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
-    return ""
-  }
-  set steps [dict get {setup {R L L SL} hold {SL L L R}} $side]
-  if {![dict exists $steps $flavour]} {
-    return ""
-  }
-  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $steps $flavour]]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $other
+  return [other_flavour $master [dict get {setup faster hold slower} $side]]
 }
 
 # Collect the cells on the data side of a path that may take the other

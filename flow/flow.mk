@@ -52,8 +52,9 @@ PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 
 # Final ECO on a routed partition, in a flow variant of its own. It reads
 # the base variant's filled database, swaps the clock leaf repeaters to the L
-# flavour (flow/common/eco_leaf_flavour.tcl) and writes the variant's
-# 6_1_fill.odb, and the flow's final report and GDS steps then run on it. A
+# flavour (flow/common/eco_leaf_flavour.tcl), runs the hold round below and
+# writes the variant's 6_1_fill.odb, and the flow's final report and GDS
+# steps then run on it. A
 # level takes it with PLF_FINAL_VARIANT_LEVEL = eco. The slice needs it,
 # because a port register behind an R repeater lies 49 ps from the mean
 # arrival, against 48 ps at the second stepping's period. The pruner has
@@ -62,12 +63,39 @@ PLF_FINAL_VARIANT_plf_slice = eco
 PLF_FINAL_VARIANT_plf_pruner = base
 PLF_ECO_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/eco_leaf_flavour.tcl
 PLF_ECO_LEAF_REPEATER = BUFx4_ASAP7_75t_L
+
+# The final ECO's hold round (eco/vt_swap.tcl with PLF_ECO_SIDE=hold), in
+# each sign-off mode at the fast corner, on parasitics extracted from the
+# ECO's database in a session of their own (eco/extract.tcl). Timed flat at
+# the top, the worst hold inside the slices read -2.2 ps (7 endpoints in
+# slices 0 and 1), where the slice alone read +4.9 ps (run plf-route-8), so
+# the round asks every endpoint of the slice for 10 ps. A swap keeps every
+# path through its cell at 45 ps of setup or more, the second stepping's
+# 38.5 ps cut of the period and 6.5 ps to spare.
+PLF_PARTITION_HOLD_MODES = func shift
+PLF_PARTITION_HOLD_TARGET = 10
+PLF_PARTITION_HOLD_SETUP_FLOOR = 45
 plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_VARIANT_$(1))
 
 plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
   cp $(call plf_results,$(1))/6_1_fill.sdc $(call plf_final_results,$(1))/6_1_fill.sdc && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
     PLF_ECO_SOURCE=$(call plf_results,$(1))/6_1_fill.odb PLF_ECO_LEAF_REPEATER=$(PLF_ECO_LEAF_REPEATER) && \
+  $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/extract.tcl \
+    RUN_LOG_NAME_STEM=6_eco_extract PLF_ECO_SOURCE=$(call plf_final_results,$(1))/6_1_fill.odb \
+    PLF_ECO_SPEF=$(call plf_final_results,$(1))/6_eco.spef && \
+  for mode in $(PLF_PARTITION_HOLD_MODES); do \
+    $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/vt_swap.tcl \
+      RUN_LOG_NAME_STEM=6_eco_hold_$$mode PLF_ECO_SIDE=hold SIGNOFF_MODE=$$mode PLF_PERIOD=1000 \
+      PLF_ECO_SOURCE=$(call plf_final_results,$(1))/6_1_fill.odb \
+      PLF_ECO_SPEF_SLOW=$(call plf_final_results,$(1))/6_eco.spef \
+      PLF_ECO_SPEF_FAST=$(call plf_final_results,$(1))/6_eco.spef \
+      PLF_SDC=$(PLF_FLOW_ROOT)/constraints/$(1).sdc \
+      PLF_ECO_SETUP_TARGET=0 PLF_ECO_HOLD_TARGET=$(PLF_PARTITION_HOLD_TARGET) \
+      PLF_ECO_HOLD_SETUP_FLOOR=$(PLF_PARTITION_HOLD_SETUP_FLOOR) PLF_ECO_ENDPOINTS=50 \
+      PLF_ECO_MAX_SWAPS=400 PLF_ECO_SWAP_LIST=$(call plf_final_results,$(1))/hold_swaps_$$mode.txt || exit 1; \
+  done && \
+  cp $(call plf_results,$(1))/6_1_fill.sdc $(call plf_final_results,$(1))/6_1_fill.sdc && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-6_report && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco do-gds
 

@@ -3,14 +3,16 @@
 # The top ends on the flow variant eco: flow/plf_eco/eco_final.tcl renames the
 # nets that share a name with an instance, swaps the threshold voltage of
 # the cells listed in flow/plf_eco/eco_swaps.txt, and routes again the nets
-# of any marker that the detailed router left. A hold round of
-# eco/vt_swap.tcl then gives cells on the worst hold paths at the fast
-# corner a slower flavour of their footprint, on parasitics extracted from
-# the routed database in a session of its own (eco/extract.tcl), in the
-# flow mode of constraints/plf.sdc, which times the functional and the shift
-# paths together. The flow's final report and
-# layout steps then run on its database. It reads the
-# base variant's filled database and runs again at each make final-eco-plf.
+# of any marker that the detailed router left. On parasitics extracted from
+# the routed database in a session of its own (eco/extract.tcl), a port
+# skew round (eco/port_skew.tcl) then gives clock buffers on the paths of
+# the port registers farthest from their mean arrival a faster or slower
+# flavour of their footprint, and a hold round (eco/vt_swap.tcl) gives
+# cells on the worst hold paths at the fast corner a slower flavour of
+# theirs. Both run in the flow mode of constraints/plf.sdc, which times the
+# functional and the shift paths together. The flow's final report and
+# layout steps then run on its database. It reads the base variant's filled
+# database and runs again at each make final-eco-plf.
 # This file and flow/plf_eco/ stand apart from flow/top.mk and flow/plf/,
 # which are inputs of the top's stages in scripts/stage_stamps.sh: the final
 # ECO changes no earlier stage.
@@ -28,6 +30,15 @@ PLF_TOP_ECO_RESULTS = $(PLF_FLOW_ROOT)/build/plf/results/asap7/plf/eco
 PLF_TOP_HOLD_TARGET = 3
 PLF_TOP_HOLD_SETUP_FLOOR = 45
 
+# Port skew round, ahead of the hold round: target in ps at the slow corner,
+# against sign-off's 50 ps (48.08 ps at the second stepping), with room for
+# the difference between this extraction and sign-off's; the worst setup
+# may fall to the floor and the worst hold to its floor, which the hold
+# round then mends (it mended -11.7 ps in run plf-route-8).
+PLF_TOP_SKEW_TARGET = 38
+PLF_TOP_SKEW_SETUP_FLOOR = 20
+PLF_TOP_SKEW_HOLD_FLOOR = -10
+
 .PHONY: final-eco-plf
 
 final-eco-plf: final-plf
@@ -40,6 +51,12 @@ final-eco-plf: final-plf
 	$(call plf_orfs,plf) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/extract.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_extract PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb \
 	  PLF_ECO_SPEF=$(PLF_TOP_ECO_RESULTS)/6_eco.spef
+	$(call plf_orfs,plf) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/port_skew.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_port_skew SIGNOFF_MODE=flow PLF_PERIOD=1000 \
+	  PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb PLF_ECO_SPEF_SLOW=$(PLF_TOP_ECO_RESULTS)/6_eco.spef PLF_ECO_SPEF_FAST=$(PLF_TOP_ECO_RESULTS)/6_eco.spef \
+	  PLF_SDC=$(PLF_FLOW_ROOT)/constraints/plf.sdc PLF_ECO_SKEW_TARGET=$(PLF_TOP_SKEW_TARGET) \
+	  PLF_ECO_SETUP_FLOOR=$(PLF_TOP_SKEW_SETUP_FLOOR) PLF_ECO_HOLD_FLOOR=$(PLF_TOP_SKEW_HOLD_FLOOR) PLF_ECO_MAX_SWAPS=40 \
+	  PLF_ECO_SWAP_LIST=$(PLF_TOP_ECO_RESULTS)/port_skew_swaps.txt
 	$(call plf_orfs,plf) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/vt_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_hold PLF_ECO_SIDE=hold SIGNOFF_MODE=flow PLF_PERIOD=1000 \
 	  PLF_ECO_SOURCE=$(PLF_TOP_ECO_RESULTS)/6_1_fill.odb PLF_ECO_SPEF_SLOW=$(PLF_TOP_ECO_RESULTS)/6_eco.spef PLF_ECO_SPEF_FAST=$(PLF_TOP_ECO_RESULTS)/6_eco.spef \

@@ -54,7 +54,8 @@ inputs() {
       [ -e "$root/flow/$level/route_gate.tcl" ] && echo "$root/flow/$level/route_gate.tcl"
       true ;;
     6) echo "$root/flow/common/route_report.tcl" ;;
-    7) echo "$root/flow/common/eco_leaf_flavour.tcl" "$root/flow/common/views.tcl" "$root/scripts/gds_prefix.py" ;;
+    7) echo "$root/flow/common/eco_leaf_flavour.tcl" "$root/flow/common/views.tcl" "$root/scripts/gds_prefix.py" \
+         "$root/flow/flow.mk" "$root/eco/extract.tcl" "$root/eco/vt_swap.tcl" "$root/eco/eco_session.tcl" ;;
   esac
 }
 

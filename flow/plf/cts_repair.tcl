@@ -338,46 +338,9 @@ proc plf_ungated {net root_nets} {
   }
   return 0
 }
-# The port registers: those that a data port reaches through logic alone,
-# forward from an input or backward from an output
-set port_instances [dict create]
-set pending {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(clk|ref_clk|rst_n|ref_rst_n|scan_.*)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
-}
-set visited [dict create]
-while {[llength $pending]} {
-  set pending [lassign $pending entry]
-  lassign $entry net direction
-  if {[dict exists $visited $direction,[$net getName]]} {
-    continue
-  }
-  dict set visited $direction,[$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set inst_master [$inst getMaster]
-    if {[$inst_master isBlock]} {
-      continue
-    }
-    if {[$inst_master isSequential]} {
-      dict set port_instances [$inst getName] $inst
-      continue
-    }
-    foreach other [$inst getITerms] {
-      set other_net [$other getNet]
-      if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"
-          && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
-        lappend pending [list $other_net $direction]
-      }
-    }
-  }
-}
+# The port registers (cts_port_registers.tcl)
+source [file join [file dirname [info script]] cts_port_registers.tcl]
+set port_instances [plf_port_registers $block]
 # Their mean late arrival, which the port skew counts from
 set port_clocks {}
 dict for {inst_name inst} $port_instances {
