@@ -521,6 +521,28 @@ parasitics have left a few endpoints a few picoseconds under hold after it
 (25 endpoints, 5.7 ps at worst, in an earlier build on the same views,
 whose database was lost with its machine before it was recorded).
 
+The slice's final ECO (``make views-plf_slice``) has a hold round of the
+same script too, in each sign-off mode at the fast corner, with a target of
+10 ps. Timed flat at the top, hold inside a slice reads worse than in the
+slice alone, because the top's tree drives the slice's clock pin: in run
+plf-route-8 the worst hold inside slices 0 and 1 read -2.2 ps flat, where
+the slice alone read +4.9 ps. The round leaves that margin in the slice,
+with the same 45 ps setup floor.
+
+The top's final ECO has a port skew round ahead of its hold round
+(``eco/port_skew.tcl``). Sign-off holds the registers on the top's port
+paths within 5% of the period of their mean clock arrival (50 ps, and
+48.08 ps at the second stepping), and the clock tree repair balances them on
+placement parasitics; in run plf-route-8 they spread to 63.4 ps once
+routed. The round reads the routed parasitics, and while the spread at the
+slow corner exceeds 38 ps it tries, on the clock paths of the five
+registers farthest from the mean, each clock buffer in a faster flavour
+(for a late register) or a slower one (for an early register), and keeps
+the swap that narrows the spread most, so long as the worst setup stays at
+20 ps or its value before and the worst hold at -10 ps or its value
+before, which the hold round then mends. The trunk to the partitions and
+the scan lockup leaves are not touched.
+
 RTL freeze
 ----------
 

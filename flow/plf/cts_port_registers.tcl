@@ -1,48 +1,58 @@
 # plf port registers
 #
-# The registers on the top's port paths: those that a data port reaches
-# through logic alone, forward from an input or backward from an output.
-# The clock, reset and scan ports are left out, and so are the partitions,
-# which are timed against the top by their views. The clock tree repair
-# (cts_repair.tcl) balances these registers' clock arrivals, and the final
-# ECO's clock round (eco/port_skew.tcl) keeps them within the port skew
-# limit. Returns a dict of instance name to database instance.
-proc plf_port_registers {block} {
-  set port_instances [dict create]
-  set pending {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^(clk|ref_clk|rst_n|ref_rst_n|scan_.*)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+# The registers on the top's port paths: the endpoints of timed paths from
+# the data inputs and the startpoints of timed paths to the outputs, as the
+# constraints read in the session time them. The clock ports, the scan
+# controls (held by case analysis in the sign-off modes, free in the flow
+# mode) and the partitions (timed against the top by their views) are left
+# out. The clock tree repair (cts_repair.tcl) balances these registers'
+# clock arrivals, and the final ECO's port skew round (eco/port_skew.tcl)
+# keeps them within the port skew limit. A structural trace through logic
+# alone, used before, found 559 of the pruner's port registers where
+# sign-off counts 914: it left out the registers that the reset input
+# reaches, and one of them was the pruner's farthest from the mean. Timed,
+# the pruner gives the same 914. Returns a dict of instance name to database
+# instance.
+proc plf_port_register_inst {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
   }
-  set visited [dict create]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net direction
-    if {[dict exists $visited $direction,[$net getName]]} {
-      continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    return $inst
+  }
+  return ""
+}
+
+proc plf_port_registers {block} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^scan_(en|mode)$} [get_full_name $port]]} {
+      lappend inputs $port
     }
-    dict set visited $direction,[$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set inst_master [$inst getMaster]
-      if {[$inst_master isBlock]} {
-        continue
-      }
-      if {[$inst_master isSequential]} {
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_(en|mode)$} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set port_instances [dict create]
+  foreach end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    set inst [plf_port_register_inst [$end pin]]
+    if {$inst ne ""} {
+      dict set port_instances [$inst getName] $inst
+    }
+  }
+  # A path lists its pins from the endpoint back to the clock source: the
+  # first register on the way back launched it
+  foreach end [find_timing_paths -to $outputs -group_path_count 1000000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    foreach pin [[$end path] pins] {
+      set inst [plf_port_register_inst $pin]
+      if {$inst ne ""} {
         dict set port_instances [$inst getName] $inst
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"
-            && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
-          lappend pending [list $other_net $direction]
-        }
+        break
       }
     }
   }
