@@ -71,10 +71,10 @@ plf_slice-base,core_area_um2,9032.6
 plf_slice-base,die_area_um2,9628.63
 plf_slice-base,excepted_endpoints,0
 plf_slice-base,exceptions,2
-plf_slice-base,hold_slack_ns,0.004943
+plf_slice-base,hold_slack_ns,0.010093
 plf_slice-base,period_ns,1
-plf_slice-base,power_mw,30.9371
-plf_slice-base,setup_slack_ns,0.024543
+plf_slice-base,power_mw,30.9361
+plf_slice-base,setup_slack_ns,0.024557
 plf_slice-base,synth_cells,21919
 plf_slice-base,timed_endpoints,20050
 plf_slice-base,wire_length_um,179390
@@ -87,10 +87,10 @@ plf_slice-stepping2,die_area_um2,9628.63
 plf_slice-stepping2,eco_changed_pct,0.00812414
 plf_slice-stepping2,excepted_endpoints,0
 plf_slice-stepping2,exceptions,2
-plf_slice-stepping2,hold_slack_ns,0.004943
+plf_slice-stepping2,hold_slack_ns,0.010093
 plf_slice-stepping2,period_ns,0.9615
-plf_slice-stepping2,power_mw,31.7874
-plf_slice-stepping2,setup_slack_ns,0.016584
+plf_slice-stepping2,power_mw,31.7863
+plf_slice-stepping2,setup_slack_ns,0.016599
 plf_slice-stepping2,synth_cells,21919
 plf_slice-stepping2,timed_endpoints,20050
 plf_slice-stepping2,wire_length_um,179390
