@@ -27,35 +27,30 @@ its commit.
 Base revision, 1.0 GHz:
 
 - `plf_pruner`: SIGNOFF PASS (run `plf_pruner-route-2`).
-- `plf_slice`: SIGNOFF PASS (run `plf_slice-eco-3`: the routed slice of
-  run `plf_slice-route-3` with its clock leaf repeaters swapped to the L
-  flavour).
-- `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  FAIL in its last full run (`plf-route-8`, on the slice's L-repeater views
-  and with the final ECO's new hold round): hold is met, but `routing`
-  found thousands of spacing markers and `lvs` two M2 shapes missing from
-  the GDS, because the hold round wrote the database in a session that had
-  extracted parasitics, which encodes every wire anew; and `clocks` finds
-  a port skew of 63.4 ps against 50 ps. With the extraction in a session of
-  its own (commit 6269aa8) the same layout passes `routing` and `lvs`,
-  and its full run is SIGNOFF FAIL on `clocks` (port skew) alone, with
-  `ir` open on its 'tool:' rows (setup +26.3 ps, hold +1.1 ps;
-  `runs/plf-route-8.rst`).
-  The run before, `plf-route-7` (on the slice's earlier views, whose
-  second stepping missed port skew), was OPEN on `ir` alone, on two
-  'tool:' rows: sign-off's drop analysis puts each partition pin
-  shape's current on one node and reads 4.99% (VDD) and 7.85% (VSS)
-  against 2.5%; the project's own check with the partitions' current spread
-  along their pins reads 0.99% and 0.69% and stands in. The figures below
-  for the top are those of `plf-route-7`.
+- `plf_slice`: SIGNOFF PASS (run `plf_slice-eco-4`: the routed slice with
+  its clock leaf repeaters swapped to the L flavour and a hold round that
+  takes every endpoint to 10 ps at the fast corner, hold +10.1 ps).
+- `plf` (the top, with the five partitions as hardened blocks): run
+  `plf-route-9` (`runs/plf-route-9.rst`), built on the new slice views with
+  the final ECO's new port skew round, which brought the port registers'
+  spread from 68.9 ps to 33.6 ps (8 clock buffers L to R). In its full
+  sign-off run every check that has ended passes (clocks, slack, routing,
+  lvs among them; setup +7.5 ps, hold +3.4 ps) but `ir`, open on its two
+  'tool:' rows (4.99% VDD, 7.85% VSS by sign-off's model of the
+  partitions' pins; 0.99% and 0.69% by the own check of run `plf-route-7`).
+  Its `drc` check had not ended when this was written, so the run has no
+  verdict yet. The run before, `plf-route-8`, was SIGNOFF FAIL on port
+  skew (63.4 ps against 50 ps). The figures in the table below for the top
+  are still those of `plf-route-7`.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
 `signoff/LEVEL_stepping2.toml`):
 
 - `plf_pruner`: SIGNOFF PASS with no cell changed (run `plf_pruner-stepping2-1`).
-- `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-2`), 2 cells swapped
-  (0.008%), setup +16.6 ps, port skew 35.6 ps against 48.08 ps.
+- `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-3`), 2 cells swapped
+  (0.008%), setup +16.6 ps, hold +10.1 ps, port skew 35.5 ps against
+  48.08 ps.
 - `plf`: no cell changed, setup +15.4 ps (run `plf-stepping2-1`). Its full
   run failed `ir` only because the base's 'tool:' rows do not cover its
   configuration; with rows of its own `ir` is open, and `levels` is open
@@ -162,13 +157,15 @@ Closed:
 
 Open, each with its reason (`signoff/pending` has the rows):
 
-- The top's last build (run `plf-route-8`) misses port skew (63.4 ps
-  against 50 ps at SS, `u_ahb_slave.address[*]` on a slow leaf), and flat
-  hold at the fast corner reads -2.2 ps (7 endpoints inside slices 0 and
-  1, where the slice alone reads +4.9 ps); its spread drop is 0.69% and
-  0.65%. Its second stepping was not run. The top's placement differs
-  at each build, so `make final-eco-plf` does not remake run
-  `plf-route-7`'s layout.
+- The top's last build (run `plf-route-9`) has its full sign-off run in
+  progress (`drc` not ended when this was written), and the own checks
+  (flat timing, spread drop, channels, SLVT, shift simulation) have not
+  yet run on it; its second stepping was not run. The top's placement
+  differs at each build, so `make final-eco-plf` does not remake an
+  earlier run's layout. Run `plf-route-8` missed port skew (63.4 ps) and
+  read flat hold -2.2 ps inside slices 0 and 1; the slice's new hold round
+  (hold +10.1 ps alone) and the port skew round answer those, and the
+  flat timing of run `plf-route-9` is what will show it.
 - The final ECO's hold round runs in the flow mode of the constraints,
   which has the inputs arrive 10 ps early, so it leaves two input paths
   under its target that sign-off meets (+1.8 ps).
