@@ -1,8 +1,8 @@
 # Port skew round: clock buffer flavours on the routed top
 #
 # Sign-off holds the registers on the top's port paths within 5% of the
-# period of their mean clock arrival at every corner (50 ps at 1.0 GHz,
-# 48.08 ps at the second stepping). The clock tree repair balances them on
+# period of the mean clock arrival of all registers on the clock, at every
+# corner (50 ps at 1.0 GHz, 48.08 ps at the second stepping). The clock tree repair balances them on
 # placement parasitics (flow/plf/cts_repair.tcl), and after routing they
 # spread further: run plf-route-8 had u_ahb_slave.address[*] at 487 ps
 # against a mean of 424 ps at the slow corner (63.4 ps).
@@ -17,10 +17,9 @@
 # the hold round that follows (eco/vt_swap.tcl) mends hold. The trunk to
 # the partitions and the scan lockup leaves are left as they are.
 #
-# The late arrival of each register is read at the slow corner, where the
-# spread is widest (run plf-route-8: 63.4 ps, against 58.3 at the typical
-# and 56.9 ps at the fast corner). The early arrival at the fast corner is
-# reported beside it.
+# The spread is judged at the slow corner, where it is widest (run
+# plf-route-8: 63.4 ps, against 58.3 at the typical and 56.9 ps at the fast
+# corner), and the fast corner's is reported beside it.
 
 set ::plf_eco_round "Port skew ECO"
 source [file join [file dirname [info script]] eco_session.tcl]
@@ -33,14 +32,21 @@ set block [ord::get_db_block]
 set ::target $::env(PLF_ECO_SKEW_TARGET)
 set step_limit $::env(PLF_ECO_MAX_SWAPS)
 
-# The port registers clocked by clk, each with its clock pin
+# The port registers clocked by clk, each with its clock pin, and the clock
+# pins of every register on clk, the partitions left out
 set clocked {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  dict set clocked [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+set ::all_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend ::all_pins $pin
+  dict set clocked [$inst getName] $pin
 }
 set ::registers {}
 dict for {name inst} [plf_port_registers $block] {
-  if {[dict exists $clocked $name]} {
+  if {[dict exists $clocked $name] && [[$inst getMaster] isSequential]} {
     lappend ::registers [list $name [dict get $clocked $name] $inst]
   }
 }
@@ -48,30 +54,51 @@ if {[llength $::registers] < 2} {
   fail "only [llength $::registers] port registers on clk"
 }
 
-# Each register's late arrival at the slow corner and the spread about
-# their mean: a list of the mean, the widest distance from it, and each
-# register's name and distance
-proc spread {kind} {
-  set arrivals {}
-  foreach register $::registers {
-    lassign $register name pin
-    set arrival [get_property $pin [dict get {late arrival_max_rise early arrival_min_rise} $kind]]
+# The port budgets, and sign-off's port skew, count from the mean clock
+# latency of all the registers on the clock, midway between early and late
+# arrival at each corner (mean_clock_arrival of the constraints' helper).
+# The round reads the late arrival at the slow corner and the early one at
+# the fast corner, and scales each distance from the mean by the ratio of
+# its mean to the helper's, measured once here. Before this, the round
+# measured the port registers against their own mean, and took run
+# plf-route-9 to a spread of 33.6 ps by that measure where sign-off read
+# 49.0 ps against the mean of all registers.
+proc mean_arrival {property} {
+  set sum 0.0
+  foreach pin $::all_pins {
+    set arrival [get_property $pin $property]
     if {$arrival eq "" || abs($arrival) > 1e9} {
-      fail "no $kind clock arrival at $name"
+      fail "no clock arrival at [get_full_name $pin]"
     }
-    lappend arrivals [list $name $arrival]
+    set sum [expr {$sum + $arrival}]
   }
-  set mean [expr {[::tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / double([llength $arrivals])}]
+  return [expr {$sum / [llength $::all_pins]}]
+}
+if {[info commands mean_clock_arrival] eq ""} {
+  fail "the constraints did not load mean_clock_arrival"
+}
+set ::scale [dict create \
+  late [expr {[mean_arrival arrival_max_rise] / [mean_clock_arrival clk slow]}] \
+  early [expr {[mean_arrival arrival_min_rise] / [mean_clock_arrival clk fast]}]]
+puts [format "Port skew ECO: %d registers on clk; late arrival over latency %.4f at the slow corner, early arrival over latency %.4f at the fast corner" \
+  [llength $::all_pins] [dict get $::scale late] [dict get $::scale early]]
+
+# The distance of each port register from the mean of all registers, in
+# latency: a list of the mean, the widest distance, and each register's
+# name, absolute distance and distance, widest first
+proc spread {kind} {
+  set property [dict get {late arrival_max_rise early arrival_min_rise} $kind]
+  set scale [dict get $::scale $kind]
+  set mean [mean_arrival $property]
   set widest 0.0
   set distances {}
-  foreach entry $arrivals {
-    lassign $entry name arrival
-    set distance [expr {$arrival - $mean}]
-    lappend distances [list $name $distance]
+  foreach register $::registers {
+    lassign $register name pin
+    set distance [expr {([get_property $pin $property] - $mean) / $scale}]
+    lappend distances [list $name [expr {abs($distance)}] $distance]
     set widest [expr {max($widest, abs($distance))}]
   }
-  return [list $mean $widest [lsort -real -decreasing -index 1 [lmap entry $distances {
-    list [lindex $entry 0] [expr {abs([lindex $entry 1])}] [lindex $entry 1]}]]]
+  return [list [expr {$mean / $scale}] $widest [lsort -real -decreasing -index 1 $distances]]
 }
 
 proc report_spread {when} {
@@ -83,7 +110,7 @@ proc report_spread {when} {
       incr over
     }
   }
-  puts [format "Port skew ECO: %s, %d port registers, late mean %.1f ps, spread %.1f ps (%d over %.1f), worst %s at %+.1f ps; early mean %.1f ps, spread %.1f ps; worst setup %.2f ps, worst hold %.2f ps" \
+  puts [format "Port skew ECO: %s, %d port registers, slow corner mean latency %.1f ps, spread %.1f ps (%d over %.1f), worst %s at %+.1f ps; fast corner mean %.1f ps, spread %.1f ps; worst setup %.2f ps, worst hold %.2f ps" \
     $when [llength $::registers] $late_mean $late_widest $over $::target \
     [lindex $late_list 0 0] [lindex $late_list 0 2] $early_mean $early_widest [worst setup] [worst hold]]
 }

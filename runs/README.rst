@@ -342,6 +342,39 @@ SRAM views are estimates.
      - 3,548
      - \-
 
+   * - `plf_slice-eco-4 <plf_slice-eco-4.rst>`_
+     - 918a77c
+     - final ECO with hold round (33 swaps), SIGNOFF PASS
+     - +24.6
+     - 0
+     - \- / +10.1
+     - not routed again
+     - 0
+     - 3,729
+     - 51.4%
+
+   * - `plf_slice-stepping2-3 <plf_slice-stepping2-3.rst>`_
+     - 918a77c
+     - ECO round at 0.9615 ns (2 swaps), SIGNOFF PASS
+     - +16.6
+     - 0
+     - \- / +10.1
+     - not routed again
+     - 0
+     - 3,729
+     - 51.4%
+
+   * - `plf-route-9 <plf-route-9.rst>`_
+     - 918a77c
+     - GDS, SIGNOFF OPEN (ir 'tool:' rows), port skew 49.0 ps
+     - +7.5
+     - 0
+     - +19.1 / +3.4
+     - 0
+     - 0
+     - 3,546
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_ and `trial-0.9615-4 <trial-0.9615-4.rst>`_ (trial

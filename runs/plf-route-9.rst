@@ -55,15 +55,51 @@ Sign-off
 --------
 
 ``signoff run signoff/plf.toml -j 12 --record`` on the final ECO's
-database. Each check that had ended when this record was first written
-passed, but ``ir``, which is open on its 'tool:' rows with the figures of
-run plf-route-7 (4.99% on VDD, 34.9 mV, and 7.85% on VSS, 55 mV, at the
-pruner's node): ``clocks`` (port skew now within the limit), ``slack``,
-``routing``, ``lvs``, ``equiv``, ``gatesim``, ``bench``, ``mutants`` and the
-rest. Worst slack from the timing reports (ps)::
+database (figures written to ``runs/signoff.csv``)::
 
-  func  SS setup +7.5  hold +19.1   TT setup +121.1  hold +11.5   FF setup +186.6  hold +3.4
-  shift SS setup +4507.5 hold +19.1 TT setup +4621.1 hold +11.5   FF setup +4686.6 hold +3.4
+  SIGNOFF OPEN plf-base (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  pass port_skew/func/SS/clk: 0.049013 ns (at most 0.05), u_sequencer.epoch[144]$_SDFFE_PN0P_/CLK at 0.4824, mean 0.4334; 0 of 141 port registers over
+  pass port_skew/func/FF/clk: 0.041687 ns (at most 0.05), u_ahb_slave.ahb_hrdata[10]$_SDFFE_PN0P_/CLK at 0.31, mean 0.2683; 0 of 141 port registers over
+  fail drop/VDD: 4.9904 % (at most 2.5), 34.9 mV at u_pruner (353.796, 31.137) [open: tool: ...]
+  fail drop/VSS: 7.8533 % (at most 2.5), 55 mV at u_pruner (353.781, 30.753) [open: tool: ...]
 
-The worst setup fell from +26.3 ps (run plf-route-8) to +7.5 ps; the flow
-mode read +7.52 ps before either round, so neither round took it.
+Every check passes but ``ir``, which is open on its two 'tool:' rows with
+the same figures as in run plf-route-7. Worst slack from the timing
+reports (ps)::
+
+  func  SS setup +7.5    hold +19.1   TT setup +121.1  hold +11.5   FF setup +186.6  hold +3.4
+  shift SS setup +4507.5 hold +19.1   TT setup +4621.1 hold +11.5   FF setup +4686.6 hold +3.4
+
+Power 207.0 mW, 335,270 um of wire, cell area 3,545.9 um2. The worst setup
+fell from +26.3 ps (run plf-route-8) to +7.5 ps; the flow mode read +7.52 ps
+before either round, so neither round took it.
+
+Port skew: the round's measure was wrong
+----------------------------------------
+
+Sign-off reads 49.0 ps at SS, 1 ps inside the limit, where the round had
+read 33.6 ps. The round measured each port register against the mean of
+the port registers; the port budgets, and sign-off's port skew, count from
+the mean clock latency of every register on the clock (the constraints'
+helper ``mean_clock_arrival``: 433.4 ps at SS, against 460.5 ps for the
+port registers alone). The round was corrected after this run: it now
+measures against the mean of all registers on ``clk`` and scales late
+arrival to latency by the helper's mean (commit after this record's
+first). Run again, as a trial only, on this run's database with
+sign-off's parasitics in the functional mode, it reads sign-off's mean
+(433.4 ps) and a spread of 50.3 ps (sign-off: 49.0 ps), and finds one swap
+(``clkbuf_leaf_32_u_sequencer.state_clk`` L to SL, to 44.8 ps) and then none
+within a setup floor of 7 ps: 35 port registers lie between 38 and 45 ps
+late, the heartbeat and link capture registers of ``u_events0`` and
+``u_events2``, the AHB slave's and the sequencer's. The database of this
+run is not changed by that trial, and at the second stepping's 48.08 ps
+this layout would miss port skew.
+
+Own checks
+----------
+
+- Spread drop (``make check-ir-plf``): PASS, 0.86% on VDD (6.1 mV) and
+  0.70% on VSS (4.9 mV) against 2.5%.
+- Channels, SLVT (0.87% top, 0.69% slice, 0.81% pruner), four-state
+  simulation (no unknown control output): PASS. Utilization of the
+  partitions as before: FAIL, slice 51.4% and pruner 31.1% (pending rows).

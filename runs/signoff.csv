@@ -2,19 +2,19 @@ name,figure,value
 plf-base,bench_cycles,10837
 plf-base,bench_lookup_rate,4
 plf-base,bench_request_rate,4
-plf-base,cell_area_um2,3547.55
+plf-base,cell_area_um2,3545.91
 plf-base,core_area_um2,81083
 plf-base,die_area_um2,81830.9
 plf-base,excepted_endpoints,20
 plf-base,exceptions,6
-plf-base,hold_slack_ns,0.001142
+plf-base,hold_slack_ns,0.003394
 plf-base,max_delays_ns,11
 plf-base,period_ns,1
-plf-base,power_mw,206.923
-plf-base,setup_slack_ns,0.026254
+plf-base,power_mw,206.986
+plf-base,setup_slack_ns,0.007539
 plf-base,synth_cells,20127
 plf-base,timed_endpoints,18042
-plf-base,wire_length_um,335626
+plf-base,wire_length_um,335267
 plf-stepping2,bench_cycles,10837
 plf-stepping2,bench_lookup_rate,4
 plf-stepping2,bench_request_rate,4

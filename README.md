@@ -30,18 +30,17 @@ Base revision, 1.0 GHz:
 - `plf_slice`: SIGNOFF PASS (run `plf_slice-eco-4`: the routed slice with
   its clock leaf repeaters swapped to the L flavour and a hold round that
   takes every endpoint to 10 ps at the fast corner, hold +10.1 ps).
-- `plf` (the top, with the five partitions as hardened blocks): run
-  `plf-route-9` (`runs/plf-route-9.rst`), built on the new slice views with
-  the final ECO's new port skew round, which brought the port registers'
-  spread from 68.9 ps to 33.6 ps (8 clock buffers L to R). In its full
-  sign-off run every check that has ended passes (clocks, slack, routing,
-  lvs among them; setup +7.5 ps, hold +3.4 ps) but `ir`, open on its two
-  'tool:' rows (4.99% VDD, 7.85% VSS by sign-off's model of the
-  partitions' pins; 0.99% and 0.69% by the own check of run `plf-route-7`).
-  Its `drc` check had not ended when this was written, so the run has no
-  verdict yet. The run before, `plf-route-8`, was SIGNOFF FAIL on port
-  skew (63.4 ps against 50 ps). The figures in the table below for the top
-  are still those of `plf-route-7`.
+- `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
+  OPEN on `ir` alone (run `plf-route-9`, `runs/plf-route-9.rst`), on its
+  two 'tool:' rows: sign-off's drop analysis puts each partition pin
+  shape's current on one node and reads 4.99% (VDD) and 7.85% (VSS)
+  against 2.5%; the project's own check with the partitions' current spread
+  along their pins reads 0.86% and 0.70% and stands in. Every other check
+  passes: setup +7.5 ps, hold +3.4 ps, port skew 49.0 ps against 50 ps.
+  The run was built on the slice's new views (with its hold round) and
+  with the final ECO's new port skew round, whose measure turned out wrong
+  (it counted from the port registers' own mean, not from all registers'
+  as sign-off does) and has been corrected since, without a new build.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -62,7 +61,7 @@ and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +34.7 ps, flat +24.4 ps; hold: pruner +2.3 ps, slice +4.9 ps, top +2.0 ps, flat +0.4 ps (FF) | `plf_pruner-route-2`, `plf_slice-route-3`, `plf-route-7` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +7.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +3.4 ps (FF); flat: see `runs/plf-route-9.rst` | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-route-9` |
 | Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top +15.4 ps, flat +1.3 ps; hold as in the base | `*-stepping2-1` |
 | ECO changes | at most 4% of instances per level | slice 2 (0.008%), pruner 0, top 0 | `*-stepping2-1` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
@@ -73,9 +72,9 @@ and stepping.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,127 | `plf-route-7` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-7` |
-| SLVT share | at most 28% (24% in the base) | 0.69% slice, 0.81% pruner, 1.23% top, the same in both revisions | own check (`plf_slice-route-3`, `plf_pruner-route-2`, `plf-route-7`, `*-stepping2-1`) |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.99% and 0.69% by the own check (`plf-route-7`; stepping 1.03% and 0.72%) | signoff `ir`; `make check-ir-plf` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-9` |
+| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.87% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-route-9`); stepping: 0.69% slice, 0.81% pruner, 1.23% top (`*-stepping2-*`) | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.86% and 0.70% by the own check (`plf-route-9`; stepping 1.03% and 0.72%, `plf-stepping2-1`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
@@ -142,9 +141,10 @@ Closed:
   rates at 4.00, 100% of lines and branches at every level).
 - The pruner and the slice, signed off at 1.0 GHz and in the second
   stepping at 961.5 ps.
-- The top routed clean (run `plf-route-7`): every lockup latch beside its
-  lockup leaf (no clock pin over 60 ps), no router marker, hold met at
-  every corner, and every sign-off check passing but `ir` ('tool:' rows).
+- The top routed clean (runs `plf-route-7` and `plf-route-9`): every
+  lockup latch beside its lockup leaf (no clock pin over 60 ps), no router
+  marker, hold met at every corner, and every sign-off check passing but
+  `ir` ('tool:' rows).
 - The second stepping at every level, with its own sign-off configuration,
   `[frozen]` table (ports, logic, clock tree, placement, pins, every
   routing layer), goals (period, at most 4% of cells changed) and per-round
@@ -157,15 +157,15 @@ Closed:
 
 Open, each with its reason (`signoff/pending` has the rows):
 
-- The top's last build (run `plf-route-9`) has its full sign-off run in
-  progress (`drc` not ended when this was written), and the own checks
-  (flat timing, spread drop, channels, SLVT, shift simulation) have not
-  yet run on it; its second stepping was not run. The top's placement
-  differs at each build, so `make final-eco-plf` does not remake an
-  earlier run's layout. Run `plf-route-8` missed port skew (63.4 ps) and
-  read flat hold -2.2 ps inside slices 0 and 1; the slice's new hold round
-  (hold +10.1 ps alone) and the port skew round answer those, and the
-  flat timing of run `plf-route-9` is what will show it.
+- The top's port skew has 1 ps left at 1.0 GHz (49.0 ps against 50 ps,
+  run `plf-route-9`) and would miss the second stepping's 48.08 ps. The
+  final ECO's port skew round measured against the wrong mean in that run;
+  corrected, it reads sign-off's figure but, tried on that database, finds
+  one swap and then none within its setup floor (35 port registers 38 to
+  45 ps late). The top's second stepping was not run on this build, and
+  its flat timing is in `runs/plf-route-9.rst` where it ran. The top's
+  placement differs at each build, so `make final-eco-plf` does not remake
+  an earlier run's layout.
 - The final ECO's hold round runs in the flow mode of the constraints,
   which has the inputs arrive 10 ps early, so it leaves two input paths
   under its target that sign-off meets (+1.8 ps).
