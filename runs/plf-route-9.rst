@@ -103,3 +103,10 @@ Own checks
 - Channels, SLVT (0.87% top, 0.69% slice, 0.81% pruner), four-state
   simulation (no unknown control output): PASS. Utilization of the
   partitions as before: FAIL, slice 51.4% and pruner 31.1% (pending rows).
+- Flat timing (``make flat-timing``, the three levels' sign-off netlists
+  and parasitics): PASS at both corners in both modes, setup +4.6 ps at
+  the slow corner, hold +3.4 ps at the fast corner, 0 failing endpoints of
+  58,738. Run plf-route-8 read -2.2 ps of hold inside slices 0 and 1; with
+  the slice's hold round no endpoint inside a slice is under zero.
+- Layout picture: ``doc/images/plf_6_final.png`` (``make picture-plf
+  PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600``).
