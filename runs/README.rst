@@ -377,7 +377,8 @@ SRAM views are estimates.
 
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
-`trial-0.9615-3 <trial-0.9615-3.rst>`_ and `trial-0.9615-4 <trial-0.9615-4.rst>`_ (trial
+`trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and
+`trial-0.9615-5 <trial-0.9615-5.rst>`_ (run plf-route-9) (trial
 timing at 0.9615 ns, with flat timing, clock report, shift simulation and
 layout checks in the last two). Those of run plf-route-7 and of the second
 stepping are in their own records.

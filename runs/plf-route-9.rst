@@ -110,3 +110,6 @@ Own checks
   the slice's hold round no endpoint inside a slice is under zero.
 - Layout picture: ``doc/images/plf_6_final.png`` (``make picture-plf
   PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600``).
+- Shift simulation of the top's chains (``make shift-plf``): PASS, 9
+  chains.
+- Trial timing at 0.9615 ns: run trial-0.9615-5.

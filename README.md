@@ -78,7 +78,7 @@ and stepping.
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 4 (-8.8 ps, one per slice), top's own logic 0 | `plf-route-7` |
+| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 8 (-18.5 ps; 7 in the slices, 1 in the top's own logic at -9.9 ps) | `trial-0.9615-5` (`plf-route-9`) |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
 drop figure is an estimate. The figures come from the runs named in the
