@@ -7,15 +7,23 @@
 # spread further: run plf-route-8 had u_ahb_slave.address[*] at 487 ps
 # against a mean of 424 ps at the slow corner (63.4 ps).
 #
-# This round gives clock buffers on the worst port registers' clock paths
-# another flavour of their footprint: a faster one (R to L, L to SL) on a late
-# register's path, a slower one (SL to L, L to R) on an early register's. No
-# cell moves and no wire changes. Each trial is timed incrementally, and the
-# best of each step is kept while it narrows the spread, keeps the worst
-# setup at PLF_ECO_SETUP_FLOOR ps or its value before the round, whichever
-# is lower, and the worst hold at PLF_ECO_HOLD_FLOOR ps or its value before;
-# the hold round that follows (eco/vt_swap.tcl) mends hold. The trunk to
-# the partitions and the scan lockup leaves are left as they are.
+# This round gives clock buffers and clock gates on the clock paths of the
+# port registers over the target another flavour of their footprint: a
+# faster one (R to L, L to SL) on a late register's path, a slower one (SL
+# to L, L to R) on an early register's. No cell moves and no wire changes.
+# Each trial is timed incrementally, and the best of each step is kept
+# while it lowers the excess over the target (the sum of the squares of
+# each register's distance beyond it), lets the widest distance grow by
+# nothing, keeps the worst setup at PLF_ECO_SETUP_FLOOR ps or its value
+# before the round, whichever is lower, and the worst hold at
+# PLF_ECO_HOLD_FLOOR ps or its value before; the hold round that follows
+# (eco/vt_swap.tcl) mends hold. The trunk to the partitions and the scan
+# lockup leaves are left as they are.
+#
+# A step once had to narrow the widest distance alone: on run plf-route-9's
+# database it stopped after one swap at 44.8 ps, with 35 registers of
+# several leaves between 38 and 44.8 ps, where no single swap could move
+# the widest by the 0.2 ps it asked for.
 #
 # The spread is judged at the slow corner, where it is widest (run
 # plf-route-8: 63.4 ps, against 58.3 at the typical and 56.9 ps at the fast
@@ -91,14 +99,18 @@ proc spread {kind} {
   set scale [dict get $::scale $kind]
   set mean [mean_arrival $property]
   set widest 0.0
+  set excess 0.0
   set distances {}
   foreach register $::registers {
     lassign $register name pin
     set distance [expr {([get_property $pin $property] - $mean) / $scale}]
     lappend distances [list $name [expr {abs($distance)}] $distance]
     set widest [expr {max($widest, abs($distance))}]
+    if {abs($distance) > $::target} {
+      set excess [expr {$excess + (abs($distance) - $::target) ** 2}]
+    }
   }
-  return [list [expr {$mean / $scale}] $widest [lsort -real -decreasing -index 1 $distances]]
+  return [list [expr {$mean / $scale}] $widest [lsort -real -decreasing -index 1 $distances] $excess]
 }
 
 proc report_spread {when} {
@@ -115,8 +127,9 @@ proc report_spread {when} {
     [lindex $late_list 0 0] [lindex $late_list 0 2] $early_mean $early_widest [worst setup] [worst hold]]
 }
 
-# The buffers on a register's clock path, from its leaf up to the first
-# cell that is not a buffer, the trunk and the lockup leaves left out
+# The buffers and clock gates on a register's clock path, from its leaf up
+# to the first cell that is neither, the trunk and the lockup leaves left
+# out
 proc clock_path_buffers {inst} {
   set found {}
   set net [[$inst findITerm CLK] getNet]
@@ -127,32 +140,65 @@ proc clock_path_buffers {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+    if {$driver eq "" || ![regexp {^(BUF|HB|ICG)} [[$driver getMaster] getName] -> kind]
         || [regexp {^clock_(trunk|entry|lockup)} [$driver getName]]} {
       break
     }
     lappend found $driver
-    set net [[$driver findITerm A] getNet]
+    set net [[$driver findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]] getNet]
   }
   return $found
 }
+
+# Clock buffers and gates that clock no port register and at least 40
+# registers on clk. A slower flavour on one of them moves the mean later,
+# and a faster one earlier: where the port registers lie late of the mean
+# as a group, this is the move that is left once their own paths are at
+# their fastest flavour. In run plf-route-9, the clock tree repair had
+# balanced the port registers against their own mean, which lay 17.5 ps
+# after the mean of all registers at placement.
+set cone [dict create]
+set port_ancestors [dict create]
+set port_names [lmap register $::registers {lindex $register 0}]
+foreach pin $::all_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set is_port [expr {[lsearch -exact $port_names [$inst getName]] >= 0}]
+  foreach buffer [clock_path_buffers $inst] {
+    dict incr cone [$buffer getName]
+    if {$is_port} {
+      dict set port_ancestors [$buffer getName] 1
+    }
+  }
+}
+set ::mean_movers {}
+dict for {name count} $cone {
+  if {$count >= 40 && ![dict exists $port_ancestors $name]} {
+    lappend ::mean_movers [$block findInst $name]
+  }
+}
+puts "Port skew ECO: [llength $::mean_movers] clock buffers and gates clock no port register and 40 registers or more"
 
 set setup_floor [expr {min([worst setup], $::env(PLF_ECO_SETUP_FLOOR))}]
 set hold_floor [expr {min([worst hold], $::env(PLF_ECO_HOLD_FLOOR))}]
 report_spread before
 puts [format "Port skew ECO: target %.1f ps, setup floor %.2f ps, hold floor %.2f ps" $::target $setup_floor $hold_floor]
 
-# Each step tries every buffer on the clock paths of the five registers
-# farthest from the mean, in the direction that brings each one closer
+# Each step tries every buffer and clock gate on the clock paths of the
+# twelve registers farthest from the mean over the target, in the direction
+# that brings each one closer, and every mean mover in the direction that
+# brings the mean towards the farthest one
 set swaps {}
 for {set step 0} {$step < $step_limit} {incr step} {
-  lassign [spread late] mean widest distances
+  lassign [spread late] mean widest distances excess
   if {$widest <= $::target} {
     break
   }
   set trials [dict create]
-  foreach entry [lrange $distances 0 4] {
-    lassign $entry name - distance
+  foreach entry [lrange $distances 0 11] {
+    lassign $entry name size distance
+    if {$size <= $::target} {
+      break
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       fail "no instance $name"
@@ -165,33 +211,43 @@ for {set step 0} {$step < $step_limit} {incr step} {
       }
     }
   }
+  set mover_direction [expr {[lindex $distances 0 2] > 0 ? "slower" : "faster"}]
+  foreach buffer $::mean_movers {
+    set other [other_flavour [$buffer getMaster] $mover_direction]
+    if {$other ne "" && ![dict exists $trials [$buffer getName]]} {
+      dict set trials [$buffer getName] [list $buffer $other]
+    }
+  }
   set best ""
-  set best_widest [expr {$widest - 0.2}]
+  set best_excess [expr {$excess - 1.0}]
+  set best_widest $widest
   dict for {name trial} $trials {
     lassign $trial buffer other
     set old [$buffer getMaster]
     $buffer swapMaster $other
-    set trial_widest [lindex [spread late] 1]
-    if {$trial_widest < $best_widest && [worst setup] >= $setup_floor && [worst hold] >= $hold_floor} {
+    lassign [spread late] - trial_widest - trial_excess
+    if {$trial_excess < $best_excess && $trial_widest <= $widest
+        && [worst setup] >= $setup_floor && [worst hold] >= $hold_floor} {
       set best $trial
+      set best_excess $trial_excess
       set best_widest $trial_widest
     }
     $buffer swapMaster $old
   }
   if {$best eq ""} {
-    puts [format "Port skew ECO: no swap narrows the spread of %.1f ps within the floors" $widest]
+    puts [format "Port skew ECO: no swap lowers the excess %.1f ps2 (spread %.1f ps) within the floors" $excess $widest]
     break
   }
   lassign $best buffer other
   set old_name [[$buffer getMaster] getName]
   $buffer swapMaster $other
   lappend swaps [list [$buffer getName] $old_name [$other getName]]
-  puts [format "Port skew ECO: %s from %s to %s, spread %.1f to %.1f ps" [$buffer getName] $old_name \
-    [$other getName] $widest $best_widest]
+  puts [format "Port skew ECO: %s from %s to %s, spread %.1f to %.1f ps, excess %.1f to %.1f ps2" [$buffer getName] $old_name \
+    [$other getName] $widest $best_widest $excess $best_excess]
 }
 
 report_spread after
-lassign [spread late] mean widest distances
+lassign [spread late] mean widest distances excess
 set left 0
 foreach entry $distances {
   if {[lindex $entry 1] > $::target && [incr left] <= 20} {
