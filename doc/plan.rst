@@ -505,7 +505,9 @@ and no wire, so the base's parasitics stay valid. The round then runs the
 flow's final report and GDS on its database, and a partition writes its views
 for the top's round. Each round records the instances changed and the SLVT
 share in its run record. The base revision is tagged as the rollback point
-once every level of it passes sign-off.
+(``base-1.0ghz``) once every level of it passes sign-off or is open only on
+rows whose reason lies in the sign-off command itself ('tool:'). The top's
+``ir`` rows are such rows.
 
 The top's base ends on a final ECO on its routed database (``make
 final-eco-plf``), and since run plf-route-8 that ECO has a hold round of the
@@ -531,17 +533,24 @@ with the same 45 ps setup floor.
 
 The top's final ECO has a port skew round ahead of its hold round
 (``eco/port_skew.tcl``). Sign-off holds the registers on the top's port
-paths within 5% of the period of their mean clock arrival (50 ps, and
-48.08 ps at the second stepping), and the clock tree repair balances them on
-placement parasitics; in run plf-route-8 they spread to 63.4 ps once
-routed. The round reads the routed parasitics, and while the spread at the
-slow corner exceeds 38 ps it tries, on the clock paths of the five
-registers farthest from the mean, each clock buffer in a faster flavour
-(for a late register) or a slower one (for an early register), and keeps
-the swap that narrows the spread most, so long as the worst setup stays at
-20 ps or its value before and the worst hold at -10 ps or its value
-before, which the hold round then mends. The trunk to the partitions and
-the scan lockup leaves are not touched.
+paths within 5% of the period of the mean clock arrival of all registers on
+the clock (50 ps, and 48.08 ps at the second stepping), and the clock tree
+repair balances them on placement parasitics. Once routed they spread to
+63.4 ps in run plf-route-8 and 54.1 ps in run plf-route-9, mostly late as a
+group, because the repair balances them against their own mean. The round
+reads the routed parasitics and works at the slow corner with a target of
+38 ps. In each step it tries the clock buffers and clock gates on the paths
+of the twelve registers farthest beyond the target, in a faster flavour for
+a late register and a slower one for an early one. It also tries the clock
+buffers and gates that clock no port register but at least 40 registers,
+in the flavour that moves the mean towards the farthest register. It keeps
+the swap that most lowers the sum of the squared distances beyond the
+target, so long as the widest distance does not grow, the worst setup stays
+at 20 ps or its value before, and the worst hold at -10 ps or its value
+before, which the hold round then mends. The trunk to the partitions and the
+scan lockup leaves are not touched. In run plf-eco-1 it took the spread
+from 54.1 to 38.5 ps in 18 swaps, and sign-off read 37.5, 39.3 and 41.8 ps
+at SS, TT and FF.
 
 RTL freeze
 ----------

@@ -375,10 +375,33 @@ SRAM views are estimates.
      - 3,546
      - \-
 
+   * - `plf-eco-1 <plf-eco-1.rst>`_
+     - 02e5a0c
+     - final ECO again on plf-route-9's base, SIGNOFF OPEN (ir 'tool:' rows), port skew 41.8 ps
+     - +7.5
+     - 0
+     - +9.1 / +1.2
+     - 0
+     - 0
+     - 3,546
+     - \-
+
+   * - `plf-stepping2-2 <plf-stepping2-2.rst>`_
+     - 02e5a0c
+     - ECO round at 0.9615 ns on plf-eco-1 (2 cells), SIGNOFF OPEN (ir 'tool:' rows)
+     - 0.0 (latch borrowing)
+     - 0
+     - +9.1 / +1.2
+     - not routed again
+     - 0
+     - 3,546
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and
-`trial-0.9615-5 <trial-0.9615-5.rst>`_ (run plf-route-9) (trial
+`trial-0.9615-5 <trial-0.9615-5.rst>`_ (run plf-route-9) and
+`trial-0.9615-6 <trial-0.9615-6.rst>`_ (run plf-eco-1) (trial
 timing at 0.9615 ns, with flat timing, clock report, shift simulation and
 layout checks in the last two). Those of run plf-route-7 and of the second
 stepping are in their own records.

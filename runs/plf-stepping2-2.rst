@@ -1,0 +1,50 @@
+plf-stepping2-2: the top's timing ECO round at 961.5 ps on run plf-eco-1
+=============================================  ==============  ==============
+Figure (signoff)                               Base            Stepping 2
+=============================================  ==============  ==============
+Period                                         1.000 ns        0.9615 ns
+Worst setup, func, SS                          +7.5 ps         0.0 ps
+Worst setup at a flip-flop or clock gate, SS   +28.6 ps        +10.0 ps
+Worst hold, FF                                 +1.2 ps         +1.2 ps
+Port skew limit                                50 ps           48.08 ps
+Port skew, SS                                  37.5 ps         37.5 ps
+Port skew, TT                                  39.3 ps         39.3 ps
+Port skew, FF                                  41.8 ps         41.8 ps
+Cells changed                                  none            2 (0.007%)
+Static IR drop (sign-off model)                4.99% / 7.85%   5.11% / 8.03%
+Power (workload)                               207.0 mW        212.5 mW
+=============================================  ==============  ==============
+
+The stepping's worst setup of 0.0 ps is the borrowing latch above.
+
+Own checks
+----------
+
+- SLVT share of every level's stepping (``make check-slvt-stepping2``):
+  PASS, 0.69% slice, 0.81% pruner, 0.89% top.
+- Spread drop (``make check-ir-stepping2``): PASS, 0.90% (6.3 mV) on VDD
+  and 0.73% (5.1 mV) on VSS against 2.5%.
+- Flat timing (``make flat-timing-stepping2``): FAIL at the slow corner in
+  the functional mode, with 3 failing endpoints of 58,738, -19.2 ps worst
+  and -31.9 ps in all. The shift mode and the fast corner pass, with hold
+  at +1.0 ps. The three are clock gate enables inside the slices, each fed
+  from an input port of the top::
+
+     -19.2  top > u_slice1         xb1_req_ready -> u_slice1/u_egress.u_skid_gate.u_icg/ENA
+      -9.1  top > u_slice2         xb2_req_ready -> u_slice2/u_egress.u_skid_gate.u_icg/ENA
+      -3.7  top > u_slice3         xb3_rsp_valid -> u_slice3/u_response.u_main_gate.u_icg/ENA
+
+  They fail flat and pass at sign-off because the input budget counts
+  from a different mean. The constraints' helper counts from the mean
+  clock arrival of every register it finds. In the flat netlist those
+  include the partitions' flip-flops, and the mean at the slow corner is
+  462.5 ps. In the top's sign-off run the partitions are hardened blocks,
+  which the helper leaves out, and the mean is 426.9 ps. The flat check
+  therefore gives these input paths 35.6 ps less, and outputs from the
+  partitions to the top's ports 35.6 ps more. Inside the slice, the path
+  ends on an INVx1 that drives the clock gate's enable with a 96 ps slew,
+  and the gate's setup time is 80.6 ps. The slice's own round times the
+  path against the slice's port budget, and the top's round times it by
+  the slice's view, so neither round sees the miss. It stays a listed miss
+  of the own check (run plf-stepping2-1, on run plf-route-7's layout, had
+  passed with +1.3 ps).

@@ -12,7 +12,7 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-9`, made by `make
+The picture is the routed top of run `plf-route-9` (its final ECO, run `plf-eco-1`, moved no cell), made by `make
 picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
@@ -31,39 +31,42 @@ Base revision, 1.0 GHz:
   its clock leaf repeaters swapped to the L flavour and a hold round that
   takes every endpoint to 10 ps at the fast corner, hold +10.1 ps).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  OPEN on `ir` alone (run `plf-route-9`, `runs/plf-route-9.rst`), on its
-  two 'tool:' rows: sign-off's drop analysis puts each partition pin
-  shape's current on one node and reads 4.99% (VDD) and 7.85% (VSS)
-  against 2.5%; the project's own check with the partitions' current spread
-  along their pins reads 0.86% and 0.70% and stands in. Every other check
-  passes: setup +7.5 ps, hold +3.4 ps, port skew 49.0 ps against 50 ps.
-  The run was built on the slice's new views (with its hold round) and
-  with the final ECO's new port skew round, whose measure turned out wrong
-  (it counted from the port registers' own mean, not from all registers'
-  as sign-off does) and has been corrected since, without a new build.
+  OPEN on `ir` alone (run `plf-eco-1`, `runs/plf-eco-1.rst`, the routed
+  base of run `plf-route-9` with the final ECO run again), on its two
+  'tool:' rows: sign-off's drop analysis puts each partition pin shape's
+  current on one node and reads 4.99% (VDD) and 7.85% (VSS) against 2.5%;
+  the project's own check with the partitions' current spread along their
+  pins reads 0.86% and 0.70% and stands in. Every other check passes:
+  setup +7.5 ps, hold +1.2 ps, port skew 37.5, 39.3 and 41.8 ps (SS, TT,
+  FF) against 50 ps.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
 `signoff/LEVEL_stepping2.toml`):
 
-- `plf_pruner`: SIGNOFF PASS with no cell changed (run `plf_pruner-stepping2-1`).
+- `plf_pruner`: SIGNOFF PASS with no cell changed (run `plf_pruner-stepping2-1`;
+  sign-off repeated on this build with the same figures).
 - `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-3`), 2 cells swapped
   (0.008%), setup +16.6 ps, hold +10.1 ps, port skew 35.5 ps against
   48.08 ps.
-- `plf`: no cell changed, setup +15.4 ps (run `plf-stepping2-1`). Its full
-  run failed `ir` only because the base's 'tool:' rows do not cover its
-  configuration; with rows of its own `ir` is open, and `levels` is open
-  on the slice's port skew.
+- `plf`: SIGNOFF OPEN on `ir` alone, on its own two 'tool:' rows (run
+  `plf-stepping2-2` on the base of run `plf-eco-1`), 2 cells swapped
+  (0.007%). Setup 0.0 ps at a scan lockup latch that borrows 11.7 ps, and
+  +10.0 ps at the worst flip-flop or clock gate; hold +1.2 ps; port skew
+  41.8 ps (FF) against 48.08 ps.
 
-So neither revision is signed off, and the base is not yet tagged as the
-rollback point. `runs/signoff.csv` holds the last recorded run of each level
-and stepping.
+So the partitions are signed off in both revisions, and the top is open in
+both on the `ir` rows alone, whose reason is the analysis's model of a
+hardened partition's supply pins. The base is tagged `base-1.0ghz` as the
+rollback point, with that row open. `runs/signoff.csv` holds the last
+recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +7.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +3.4 ps (FF); flat: setup +4.6 ps, hold +3.4 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-route-9` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top +15.4 ps, flat +1.3 ps; hold as in the base | `*-stepping2-1` |
-| ECO changes | at most 4% of instances per level | slice 2 (0.008%), pruner 0, top 0 | `*-stepping2-1` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +7.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +1.2 ps (FF); flat: setup +3.9 ps, hold +1.0 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-1` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top 0.0 ps (latch borrowing; +10.0 ps at flip-flops); flat: FAIL, 3 endpoints, -19.2 ps; hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-3`, `plf-stepping2-2` |
+| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 37.5, 39.3 and 41.8 ps (SS, TT, FF) | `plf-eco-1`, `plf-stepping2-2` |
+| ECO changes | at most 4% of instances per level | slice 2 (0.008%), pruner 0, top 2 (0.007%) | `plf_slice-stepping2-3`, `plf_pruner-stepping2-1`, `plf-stepping2-2` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -72,13 +75,13 @@ and stepping.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,127 | `plf-route-7` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-route-9` |
-| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.87% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-route-9`); stepping: 0.69% slice, 0.81% pruner, 1.23% top (`*-stepping2-*`) | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.86% and 0.70% by the own check (`plf-route-9`; stepping 1.03% and 0.72%, `plf-stepping2-1`) | signoff `ir`; `make check-ir-plf` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-1` |
+| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.89% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-1`); stepping: 0.69% slice, 0.81% pruner, 0.89% top (`*-stepping2-*`) | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.86% and 0.70% by the own check (`plf-eco-1`; stepping 0.90% and 0.73%, `plf-stepping2-2`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 8 (-18.5 ps; 7 in the slices, 1 in the top's own logic at -9.9 ps) | `trial-0.9615-5` (`plf-route-9`) |
+| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 9 (-19.2 ps; 7 in the slices, 2 in the top's own logic at -10.3 ps) | `trial-0.9615-6` (`plf-eco-1`) |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
 drop figure is an estimate. The figures come from the runs named in the
@@ -144,31 +147,25 @@ Closed:
 - The top routed clean (runs `plf-route-7` and `plf-route-9`): every
   lockup latch beside its lockup leaf (no clock pin over 60 ps), no router
   marker, hold met at every corner, and every sign-off check passing but
-  `ir` ('tool:' rows).
+  `ir` ('tool:' rows), in the base (run `plf-eco-1`) and in the second
+  stepping (run `plf-stepping2-2`).
+- The top's port skew: the final ECO's port skew round
+  (`eco/port_skew.tcl`) brings it to 37.5, 39.3 and 41.8 ps (SS, TT, FF),
+  inside the second stepping's 48.08 ps.
 - The second stepping at every level, with its own sign-off configuration,
   `[frozen]` table (ports, logic, clock tree, placement, pins, every
   routing layer), goals (period, at most 4% of cells changed) and per-round
   records of the cells changed and the SLVT share.
-- The project's own checks on the layouts of run `plf-route-7` and of the
-  stepping: flat timing (both revisions, both corners, both modes), trial
-  timing, clock report, channels, SLVT, spread drop, and the top's shift
-  simulation. Each check was seen to fail on a bad input (`tests/cases/`).
+- The project's own checks on the layouts of runs `plf-eco-1` and
+  `plf-stepping2-2`: flat timing (both revisions, both corners, both
+  modes; one miss, below), trial timing, clock report, channels, SLVT,
+  spread drop, and the top's shift simulation. Each check was seen to fail
+  on a bad input (`tests/cases/`).
 - RTL freeze.
+- The base is tagged `base-1.0ghz` as the rollback point, with the top's
+  `ir` rows open.
 
 Open, each with its reason (`signoff/pending` has the rows):
-
-- The top's port skew has 1 ps left at 1.0 GHz (49.0 ps against 50 ps,
-  run `plf-route-9`) and would miss the second stepping's 48.08 ps. The
-  final ECO's port skew round measured against the wrong mean in that run;
-  corrected, it reads sign-off's figure but, tried on that database, finds
-  one swap and then none within its setup floor (35 port registers 38 to
-  45 ps late). The top's second stepping was not run on this build. The
-  top's
-  placement differs at each build, so `make final-eco-plf` does not remake
-  an earlier run's layout.
-- The final ECO's hold round runs in the flow mode of the constraints,
-  which has the inputs arrive 10 ps early, so it leaves two input paths
-  under its target that sign-off meets (+1.8 ps).
 
 - Top `ir` in both revisions: sign-off's static drop is 4.99% on VDD and
   7.85% on VSS against 2.5% (5.11% and 8.03% in the stepping), worst at
@@ -181,16 +178,31 @@ Open, each with its reason (`signoff/pending` has the rows):
   the same static analysis (OpenROAD psm, sign-off's resistances, bump map
   and powers) with each partition's supply pins cut into 1.8 um pieces. With
   the pins whole it gives sign-off's figures (4.99% and 7.84%); with them
-  cut it reads 0.99% and 0.69% (1.03% and 0.72% in the stepping). It stands
+  cut it reads 0.86% and 0.70% (0.90% and 0.73% in the stepping). It stands
   in for sign-off's `ir` at the top, whose rows give the reason as 'tool:'.
-- Top, second stepping: its last full sign-off run lacked its own 'tool:'
-  rows for `ir` and so ended FAIL; with them, `--only power,ir` gives
-  open. A full run with the rows was not made.
-- The base is not tagged as the rollback point, since the top is not signed
-  off.
-- Flat timing of run `plf-route-9` passes with setup +4.6 ps and hold
-  +3.4 ps; the top's own setup (+7.5 ps) leaves the second stepping's
-  38.5 ps to its ECO round.
+  A run of `ir` alone with signoff 1.6d gave the same figures again.
+- Flat timing of the second stepping fails at the slow corner: 3
+  endpoints, -19.2 ps worst (run `plf-stepping2-2`). Each is a clock gate
+  enable inside a slice fed from an input port of the top
+  (`xb1_req_ready`, `xb2_req_ready`, `xb3_rsp_valid`). The flat check
+  counts the port budgets from the mean of every register, the partitions'
+  flip-flops included (462.5 ps at SS), where the top's sign-off counts
+  from the top's own registers (426.9 ps). Flat, these inputs get 35.6 ps
+  less and the partitions' outputs to the top's ports 35.6 ps more. No
+  round sees the three, since the slice's times them against its own port
+  budget and the top's by the slice's view. The base passes flat (setup
+  +3.9 ps, hold +1.0 ps).
+- Hold at the top is thin: +1.2 ps at FF in both revisions, +1.0 ps flat.
+  The final ECO's hold round runs in the flow mode of the constraints,
+  whose inputs arrive 10 ps early, and it leaves six endpoints under its
+  3 ps target with no cell that it may swap.
+- The clock tree repair (`flow/plf/cts_repair.tcl`) balances the top's
+  port registers against their own mean, which lay 17.5 ps after the mean
+  of all registers in run `plf-route-9`, so the final ECO's round has to
+  move them back. The repair is unchanged, because the top was not rebuilt
+  from its clock tree.
+- The top's placement differs at each build, so `make final-eco-plf` does
+  not remake an earlier run's layout.
 - Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`),
   pruner 31.1% against 48%. The pruner's 48% strip did not route, with the
   present crossbar or with a narrower one (runs `plf_pruner-route-1` and
