@@ -34,17 +34,30 @@ Own checks
       -9.1  top > u_slice2         xb2_req_ready -> u_slice2/u_egress.u_skid_gate.u_icg/ENA
       -3.7  top > u_slice3         xb3_rsp_valid -> u_slice3/u_response.u_main_gate.u_icg/ENA
 
-  They fail flat and pass at sign-off because the input budget counts
-  from a different mean. The constraints' helper counts from the mean
-  clock arrival of every register it finds. In the flat netlist those
-  include the partitions' flip-flops, and the mean at the slow corner is
-  462.5 ps. In the top's sign-off run the partitions are hardened blocks,
-  which the helper leaves out, and the mean is 426.9 ps. The flat check
-  therefore gives these input paths 35.6 ps less, and outputs from the
-  partitions to the top's ports 35.6 ps more. Inside the slice, the path
-  ends on an INVx1 that drives the clock gate's enable with a 96 ps slew,
-  and the gate's setup time is 80.6 ps. The slice's own round times the
-  path against the slice's port budget, and the top's round times it by
-  the slice's view, so neither round sees the miss. It stays a listed miss
+  Sign-off passes the top's part of the worst one with +52.6 ps (a run of
+  sign-off's own timing script for this mode and corner, with a report
+  through ``xb1_req_ready`` added). Two differences make up 71.3 ps of the 71.8 ps
+  between the two readings:
+
+  - The budget's reference pin. The constraints' helper counts from the
+    mean clock arrival of every register it finds. In the flat netlist
+    those include the partitions' flip-flops, so the mean at the slow
+    corner is 462.5 ps and the reference pin's late arrival 495.8 ps. In
+    the top's sign-off the partitions are hardened blocks, which the helper
+    leaves out, so the mean is 426.9 ps and the pin's arrival 456.0 ps.
+    Flat, the input arrives 39.8 ps later, and outputs from the partitions
+    to the top's ports get as much more time.
+  - The slice's view. It gives the path from the slice's pin a setup of
+    126.3 ps against the slice's clock pin. Flat, the same path needs
+    157.8 ps (189.4 ps of data through ``hold4092``, ``input313``, an OR3x1
+    and an INVx1 that drives the gate's enable with a 96 ps slew, plus the
+    gate's 80.6 ps setup, less 112.2 ps of the slice's own clock tree). The
+    view is 31.5 ps optimistic here, and sign-off does not judge a view
+    against its layout.
+
+  The slice's own round times the path against the slice's port budget,
+  which does not count the top's 130 ps of buffering from its port to the
+  slice's pin, and the top's round times it by the view, so neither round
+  sees the miss. It stays a listed miss
   of the own check (run plf-stepping2-1, on run plf-route-7's layout, had
   passed with +1.3 ps).

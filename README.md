@@ -184,14 +184,17 @@ Open, each with its reason (`signoff/pending` has the rows):
 - Flat timing of the second stepping fails at the slow corner: 3
   endpoints, -19.2 ps worst (run `plf-stepping2-2`). Each is a clock gate
   enable inside a slice fed from an input port of the top
-  (`xb1_req_ready`, `xb2_req_ready`, `xb3_rsp_valid`). The flat check
-  counts the port budgets from the mean of every register, the partitions'
-  flip-flops included (462.5 ps at SS), where the top's sign-off counts
-  from the top's own registers (426.9 ps). Flat, these inputs get 35.6 ps
-  less and the partitions' outputs to the top's ports 35.6 ps more. No
-  round sees the three, since the slice's times them against its own port
-  budget and the top's by the slice's view. The base passes flat (setup
-  +3.9 ps, hold +1.0 ps).
+  (`xb1_req_ready`, `xb2_req_ready`, `xb3_rsp_valid`), where sign-off
+  passes the top's part with +52.6 ps. Of the difference, 39.8 ps is the
+  budget's reference: flat, the constraints' helper counts from the mean of
+  every register, the partitions' flip-flops included (462.5 ps at SS),
+  where the top's sign-off counts from the top's own registers (426.9 ps).
+  The other 31.5 ps is the slice's Liberty view, which gives the path from
+  the slice's pin less setup than its layout needs, and which sign-off does
+  not judge against the layout. No round sees the three: the slice's times
+  them against its own port budget, which leaves out the top's 130 ps of
+  buffering from its port to the slice, and the top's by the view. The
+  base passes flat (setup +3.9 ps, hold +1.0 ps).
 - Hold at the top is thin: +1.2 ps at FF in both revisions, +1.0 ps flat.
   The final ECO's hold round runs in the flow mode of the constraints,
   whose inputs arrive 10 ps early, and it leaves six endpoints under its
