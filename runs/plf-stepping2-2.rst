@@ -53,7 +53,11 @@ Own checks
     and an INVx1 that drives the gate's enable with a 96 ps slew, plus the
     gate's 80.6 ps setup, less 112.2 ps of the slice's own clock tree). The
     view is 31.5 ps optimistic here, and sign-off does not judge a view
-    against its layout.
+    against its layout. The view's setup on the pin is a single value, with
+    no input transition axis (89.8 ps rising, 126.3 ps falling in
+    ``plf_slice_slow.lib`` of the stepping), written with no driving cell
+    on the inputs, while at the top the pin sees a 68.5 ps transition that
+    slows the slice's first buffer (``hold4092``, 56.8 ps flat).
 
   The slice's own round times the path against the slice's port budget,
   which does not count the top's 130 ps of buffering from its port to the
