@@ -59,6 +59,12 @@ Own checks
     on the inputs, while at the top the pin sees a 68.5 ps transition that
     slows the slice's first buffer (``hold4092``, 56.8 ps flat).
 
+  Counted from sign-off's reference, the flat path would have about
+  +20.6 ps (-19.2 + 39.8), so the view's optimism alone leaves it positive
+  here; the flat check, whose reference includes the partitions'
+  flip-flops, fails it. Which reference the chip's integration uses is not
+  settled in the specification.
+
   The slice's own round times the path against the slice's port budget,
   which does not count the top's 130 ps of buffering from its port to the
   slice's pin, and the top's round times it by the view, so neither round

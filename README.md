@@ -193,7 +193,8 @@ Open, each with its reason (`signoff/pending` has the rows):
   the slice's pin less setup than its layout needs, and which sign-off does
   not judge against the layout. Its setup on an input is a single value,
   written with no driving cell, while at the top the pin sees a 68.5 ps
-  transition. No round sees the three: the slice's times
+  transition. Counted from sign-off's reference, the worst flat path would
+  have about +20.6 ps. No round sees the three: the slice's times
   them against its own port budget, which leaves out the top's 130 ps of
   buffering from its port to the slice, and the top's by the view. The
   base passes flat (setup +3.9 ps, hold +1.0 ps).
