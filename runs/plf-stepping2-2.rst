@@ -62,8 +62,11 @@ Own checks
   Counted from sign-off's reference, the flat path would have about
   +20.6 ps (-19.2 + 39.8), so the view's optimism alone leaves it positive
   here; the flat check, whose reference includes the partitions'
-  flip-flops, fails it. Which reference the chip's integration uses is not
-  settled in the specification.
+  flip-flops, fails it. The plan counts a port's delay from the mean clock
+  arrival at its port registers, and the registers behind these three
+  inputs are inside the slices, whose flip-flops are clocked later than the
+  top's, so the flat reading is the nearer to the plan and the miss is
+  taken as real.
 
   The slice's own round times the path against the slice's port budget,
   which does not count the top's 130 ps of buffering from its port to the

@@ -194,7 +194,9 @@ Open, each with its reason (`signoff/pending` has the rows):
   not judge against the layout. Its setup on an input is a single value,
   written with no driving cell, while at the top the pin sees a 68.5 ps
   transition. Counted from sign-off's reference, the worst flat path would
-  have about +20.6 ps. No round sees the three: the slice's times
+  have about +20.6 ps, but the plan counts a port's delay from its own port
+  registers, which for these inputs are inside the slices, so the miss is
+  taken as real. No round sees the three: the slice's times
   them against its own port budget, which leaves out the top's 130 ps of
   buffering from its port to the slice, and the top's by the view. The
   base passes flat (setup +3.9 ps, hold +1.0 ps).
