@@ -68,9 +68,14 @@ Own checks
   top's, so the flat reading is the nearer to the plan and the miss is
   taken as real.
 
-  The slice's own round times the path against the slice's port budget,
-  which does not count the top's 130 ps of buffering from its port to the
-  slice's pin, and the top's round times it by the view, so neither round
+  The slice's south budget allows 45 ps for the top's buffer across the
+  channel, and the top takes 131 ps from its port to the slice's pin: its
+  input buffer and two hold buffers (``hold8534`` and ``hold8535``, 79 ps
+  together), which the top's hold repair inserted because the slice's view
+  asks for 149 ps of hold at the pin against the top's minimum input
+  delay of zero (10 ps early in the flow mode). The slice's own round
+  times the path against its budget, and the top's round times it by the
+  view, so neither round
   sees the miss. It stays a listed miss
   of the own check (run plf-stepping2-1, on run plf-route-7's layout, had
   passed with +1.3 ps).

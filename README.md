@@ -197,8 +197,10 @@ Open, each with its reason (`signoff/pending` has the rows):
   have about +20.6 ps, but the plan counts a port's delay from its own port
   registers, which for these inputs are inside the slices, so the miss is
   taken as real. No round sees the three: the slice's times
-  them against its own port budget, which leaves out the top's 130 ps of
-  buffering from its port to the slice, and the top's by the view. The
+  them against its own port budget, which allows 45 ps for the top's
+  buffering where the top takes 131 ps (two of its buffers are hold buffers
+  for the 149 ps of hold that the slice's view asks at the pin), and the
+  top's by the view. The
   base passes flat (setup +3.9 ps, hold +1.0 ps).
 - Hold at the top is thin: +1.2 ps at FF in both revisions, +1.0 ps flat.
   The final ECO's hold round runs in the flow mode of the constraints,
