@@ -26,7 +26,23 @@ PLF_ECO_HOLD_TARGET = 3
 PLF_ECO_ENDPOINTS = 50
 PLF_ECO_MAX_SWAPS = 400
 
-# Run one round, then the flow's final report and GDS on its database
+# Endpoints that only the flat timing across the levels shows, with the gain
+# that each needs (eco/flat_gain.tcl); a level without the file has none
+stepping_gains = $(PLF_ECO_ROOT)/eco/$(PLF_STEPPING)_gains_$(1).txt
+
+# The flat-timing gain round on a round's database: level, top's views,
+# gains file; RESULTS_DIR, LOG_DIR and PLF_ECO_SWAP_LIST may be given after
+flat_gain_round = $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) run \
+    RUN_SCRIPT=$(PLF_ECO_ROOT)/eco/flat_gain.tcl RUN_LOG_NAME_STEM=6_flat_gain SIGNOFF_MODE=func \
+    PLF_PERIOD=$(PLF_STEPPING_PERIOD) PERIOD=$(PLF_STEPPING_PERIOD) \
+    PLF_ECO_SOURCE=$(call stepping_results,$(1))/6_1_fill.odb \
+    PLF_ECO_SPEF_SLOW=$(PLF_ECO_ROOT)/build/signoff/$(1)-base/parasitics/SS.spef \
+    PLF_ECO_SPEF_FAST=$(PLF_ECO_ROOT)/build/signoff/$(1)-base/parasitics/FF.spef \
+    PLF_SDC=$(PLF_ECO_ROOT)/constraints/$(1).sdc PLF_ECO_HOLD_TARGET=$(PLF_ECO_HOLD_TARGET) \
+    PLF_ECO_GAINS=$(3) PLF_ECO_SWAP_LIST=$(call stepping_results,$(1))/swaps.txt
+
+# Run one round, then the flat-timing gains where the level has them, then
+# the flow's final report and GDS on its database
 stepping_round = mkdir -p $(call stepping_results,$(1)) && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) run RUN_SCRIPT=$(PLF_ECO_ROOT)/eco/vt_swap.tcl \
     RUN_LOG_NAME_STEM=6_eco SIGNOFF_MODE=func PLF_PERIOD=$(PLF_STEPPING_PERIOD) PERIOD=$(PLF_STEPPING_PERIOD) \
@@ -37,6 +53,7 @@ stepping_round = mkdir -p $(call stepping_results,$(1)) && \
     PLF_ECO_SETUP_TARGET=$(PLF_ECO_SETUP_TARGET) PLF_ECO_HOLD_TARGET=$(PLF_ECO_HOLD_TARGET) \
     PLF_ECO_ENDPOINTS=$(PLF_ECO_ENDPOINTS) PLF_ECO_MAX_SWAPS=$(PLF_ECO_MAX_SWAPS) \
     PLF_ECO_SWAP_LIST=$(call stepping_results,$(1))/swaps.txt && \
+  $(if $(wildcard $(call stepping_gains,$(1))),$(call flat_gain_round,$(1),$(2),$(call stepping_gains,$(1))) &&) \
   $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) do-6_report && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=$(PLF_STEPPING) $(2) do-gds
 
@@ -96,3 +113,16 @@ check-slvt-stepping2:
 check-ir-stepping2:
 	$(MAKE) --no-print-directory check-ir-plf CHECKS_DIR=build/checks/$(PLF_STEPPING) \
 	  CHECKS_ODB=$(call stepping_results,plf)/6_final.odb PLF_IR_VARIANT=$(PLF_STEPPING)
+
+# The flat-timing gain round seen to fail on bad gains files
+# (tests/cases/flat_gain_bad_inputs.sh), on the slice's round database, each
+# case in a scratch folder, so that nothing of the stepping is written
+.PHONY: flat-gain-bad-inputs flat-gain-case
+
+flat-gain-bad-inputs:
+	PLF_CHECKS_OUT=build/checks tests/cases/flat_gain_bad_inputs.sh
+
+flat-gain-case:
+	mkdir -p $(PLF_FLAT_GAIN_OUT)
+	$(call flat_gain_round,plf_slice,,$(PLF_FLAT_GAIN_CASE)) RESULTS_DIR=$(PLF_FLAT_GAIN_OUT) \
+	  LOG_DIR=$(PLF_FLAT_GAIN_OUT) PLF_ECO_SWAP_LIST=$(PLF_FLAT_GAIN_OUT)/swaps.txt
