@@ -397,6 +397,28 @@ SRAM views are estimates.
      - 3,546
      - \-
 
+   * - `plf_slice-stepping2-4 <plf_slice-stepping2-4.rst>`_
+     - a4a40f5
+     - ECO round at 0.9615 ns with the flat-timing gain round (5 swaps), SIGNOFF PASS
+     - +16.6
+     - 0
+     - \- / +10.1
+     - not routed again
+     - 0
+     - 3,729
+     - 51.4%
+
+   * - `plf-stepping2-3 <plf-stepping2-3.rst>`_
+     - a4a40f5
+     - ECO round at 0.9615 ns on plf-eco-1 and the views of plf_slice-stepping2-4 (2 cells), SIGNOFF OPEN (ir 'tool:' rows); flat timing PASS
+     - 0.0 (latch borrowing)
+     - 0
+     - +9.1 / +1.2
+     - not routed again
+     - 0
+     - 3,546
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and

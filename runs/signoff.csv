@@ -84,7 +84,7 @@ plf_slice-stepping2,bench_request_rate,4
 plf_slice-stepping2,cell_area_um2,3728.53
 plf_slice-stepping2,core_area_um2,9032.6
 plf_slice-stepping2,die_area_um2,9628.63
-plf_slice-stepping2,eco_changed_pct,0.00812414
+plf_slice-stepping2,eco_changed_pct,0.0203103
 plf_slice-stepping2,excepted_endpoints,0
 plf_slice-stepping2,exceptions,2
 plf_slice-stepping2,hold_slack_ns,0.010093

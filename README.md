@@ -46,14 +46,18 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 
 - `plf_pruner`: SIGNOFF PASS with no cell changed (run `plf_pruner-stepping2-1`;
   sign-off repeated on this build with the same figures).
-- `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-3`), 2 cells swapped
-  (0.008%), setup +16.6 ps, hold +10.1 ps, port skew 35.5 ps against
-  48.08 ps.
+- `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-4`), 5 cells swapped
+  (0.020%): the 2 of the setup round, and 3 of the flat-timing gain round
+  (`eco/flat_gain.tcl`), which speeds up the two clock gate enables that
+  the flat timing across the levels had failed. Setup +16.6 ps, hold
+  +10.1 ps, port skew 35.5 ps against 48.08 ps.
 - `plf`: SIGNOFF OPEN on `ir` alone, on its own two 'tool:' rows (run
-  `plf-stepping2-2` on the base of run `plf-eco-1`), 2 cells swapped
-  (0.007%). Setup 0.0 ps at a scan lockup latch that borrows 11.7 ps, and
-  +10.0 ps at the worst flip-flop or clock gate; hold +1.2 ps; port skew
-  41.8 ps (FF) against 48.08 ps.
+  `plf-stepping2-3` on the base of run `plf-eco-1` and the slice views of
+  run `plf_slice-stepping2-4`), 2 cells swapped (0.007%). Setup 0.0 ps at a
+  scan lockup latch that borrows 11.7 ps, and +10.0 ps at the worst
+  flip-flop or clock gate; hold +1.2 ps; port skew 41.8 ps (FF) against
+  48.08 ps. Flat timing across the levels passes (0.0 ps at the same
+  latch, +6.7 ps at the worst clock gate, hold +1.0 ps).
 
 So the partitions are signed off in both revisions, and the top is open in
 both on the `ir` rows alone, whose reason is the analysis's model of a
@@ -64,9 +68,9 @@ recorded run of each level and stepping.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +7.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +1.2 ps (FF); flat: setup +3.9 ps, hold +1.0 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-1` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top 0.0 ps (latch borrowing; +10.0 ps at flip-flops); flat: FAIL, 3 endpoints, -19.2 ps; hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-3`, `plf-stepping2-2` |
-| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 37.5, 39.3 and 41.8 ps (SS, TT, FF) | `plf-eco-1`, `plf-stepping2-2` |
-| ECO changes | at most 4% of instances per level | slice 2 (0.008%), pruner 0, top 2 (0.007%) | `plf_slice-stepping2-3`, `plf_pruner-stepping2-1`, `plf-stepping2-2` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top 0.0 ps (latch borrowing; +10.0 ps at flip-flops); flat: 0.0 ps (the same latch), +6.7 ps at the worst clock gate (was -19.2 ps at 3 endpoints in run `plf-stepping2-2`); hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-3` |
+| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 37.5, 39.3 and 41.8 ps (SS, TT, FF) | `plf-eco-1`, `plf-stepping2-3` |
+| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 2 (0.007%) | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-3` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -77,7 +81,7 @@ recorded run of each level and stepping.
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-1` |
 | SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.89% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-1`); stepping: 0.69% slice, 0.81% pruner, 0.89% top (`*-stepping2-*`) | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.86% and 0.70% by the own check (`plf-eco-1`; stepping 0.90% and 0.73%, `plf-stepping2-2`) | signoff `ir`; `make check-ir-plf` |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.86% and 0.70% by the own check (`plf-eco-1`; stepping 0.90% and 0.73%, `plf-stepping2-3`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
@@ -112,6 +116,7 @@ that carries it.
 | `make final-eco-plf` | the top's final ECO on its routed database (net names and threshold-voltage swaps, no new wire), to GDS; sign-off reads this variant |
 | `make stepping2-LEVEL`, `make signoff-stepping2-LEVEL` | the second stepping's timing ECO round on a level's routed base (the base signed off first), and its sign-off at 961.5 ps |
 | `make flat-timing-stepping2 check-slvt-stepping2 check-ir-stepping2` | the own checks on the second stepping |
+| `make flat-gain-bad-inputs` | the flat-timing gain round seen to fail on bad gains files (after `make stepping2-plf_slice`) |
 | `make signoff` | every level to GDS (the top through its final ECO), `signoff run` on each, both steppings, and the project's own checks; it takes hours and runs outside CI |
 | `make checks`, `make shift`, `make flat-timing trial-timing clock-report` | the project's own checks on the final databases |
 
@@ -148,7 +153,7 @@ Closed:
   lockup latch beside its lockup leaf (no clock pin over 60 ps), no router
   marker, hold met at every corner, and every sign-off check passing but
   `ir` ('tool:' rows), in the base (run `plf-eco-1`) and in the second
-  stepping (run `plf-stepping2-2`).
+  stepping (run `plf-stepping2-3`).
 - The top's port skew: the final ECO's port skew round
   (`eco/port_skew.tcl`) brings it to 37.5, 39.3 and 41.8 ps (SS, TT, FF),
   inside the second stepping's 48.08 ps.
@@ -157,8 +162,8 @@ Closed:
   routing layer), goals (period, at most 4% of cells changed) and per-round
   records of the cells changed and the SLVT share.
 - The project's own checks on the layouts of runs `plf-eco-1` and
-  `plf-stepping2-2`: flat timing (both revisions, both corners, both
-  modes; one miss, below), trial timing, clock report, channels, SLVT,
+  `plf-stepping2-3`: flat timing (both revisions, both corners, both
+  modes, all passing), trial timing, clock report, channels, SLVT,
   spread drop, and the top's shift simulation. Each check was seen to fail
   on a bad input (`tests/cases/`).
 - RTL freeze.
@@ -181,27 +186,22 @@ Open, each with its reason (`signoff/pending` has the rows):
   cut it reads 0.86% and 0.70% (0.90% and 0.73% in the stepping). It stands
   in for sign-off's `ir` at the top, whose rows give the reason as 'tool:'.
   A run of `ir` alone with signoff 1.6d gave the same figures again.
-- Flat timing of the second stepping fails at the slow corner: 3
-  endpoints, -19.2 ps worst (run `plf-stepping2-2`). Each is a clock gate
-  enable inside a slice fed from an input port of the top
-  (`xb1_req_ready`, `xb2_req_ready`, `xb3_rsp_valid`), where sign-off
-  passes the top's part with +52.6 ps. Of the difference, 39.8 ps is the
-  budget's reference: flat, the constraints' helper counts from the mean of
-  every register, the partitions' flip-flops included (462.5 ps at SS),
-  where the top's sign-off counts from the top's own registers (426.9 ps).
-  The other 31.5 ps is the slice's Liberty view, which gives the path from
-  the slice's pin less setup than its layout needs, and which sign-off does
-  not judge against the layout. Its setup on an input is a single value,
-  written with no driving cell, while at the top the pin sees a 68.5 ps
-  transition. Counted from sign-off's reference, the worst flat path would
-  have about +20.6 ps, but the plan counts a port's delay from its own port
-  registers, which for these inputs are inside the slices, so the miss is
-  taken as real. No round sees the three: the slice's times
-  them against its own port budget, which allows 45 ps for the top's
-  buffering where the top takes 131 ps (two of its buffers are hold buffers
-  for the 149 ps of hold that the slice's view asks at the pin), and the
-  top's by the view. The
-  base passes flat (setup +3.9 ps, hold +1.0 ps).
+- The flat-timing gains of the second stepping are fixed figures: the
+  gain round (`eco/flat_gain.tcl`) raises the two slice clock gate enables
+  that the flat timing of run `plf-stepping2-2` failed (-19.2 ps at
+  `u_slice1`'s egress skid gate, -3.7 ps at `u_slice3`'s response gate)
+  by their miss plus 5 ps, listed in `eco/stepping2_gains_plf_slice.txt`.
+  Neither level's own round sees such a path: the slice times it against
+  its port budget, which allows 45 ps for the top's buffering where the top
+  takes 131 ps (79 ps of it hold buffers, for the 149 ps of hold that the
+  slice's view asks at the pin), and the top times it through the slice's
+  view, whose setup on the pin is a single value written with no driving
+  cell (31.5 ps optimistic on the worst path). The flat check also counts
+  the budgets from the mean of every register, the partitions' included
+  (462.5 ps at SS), where the top's sign-off counts from the top's own
+  (426.9 ps), 39.8 ps apart. A change that moves another path across a
+  partition's edge needs the flat timing again and, if it fails, a new line
+  in the gains file.
 - Hold at the top is thin: +1.2 ps at FF in both revisions, +1.0 ps flat.
   The final ECO's hold round runs in the flow mode of the constraints,
   whose inputs arrive 10 ps early, and it leaves six endpoints under its
