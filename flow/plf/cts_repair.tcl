@@ -311,7 +311,7 @@ estimate_parasitics -placement
 # in a trial, the west ones 45 ps before it, where sign-off allows 30 ps.
 # Every port register whose clock comes through buffers alone (never one
 # behind a clock gate) and arrives more than PLF_PORT_SKEW_TARGET ps from
-# the port registers' mean at the slow corner moves to a leaf buffer of its
+# the mean of all the top's registers at the slow corner moves to a leaf buffer of its
 # own, one for each block of the top and square of the floorplan, fed from
 # a net of the register tree nearby that is early enough, and delay buffers
 # in front of it bring it to the mean. Fed from the trunk instead, they
@@ -358,15 +358,22 @@ if {![llength $port_clocks]} {
 }
 set port_mean [expr {[::tcl::mathop::+ {*}[lmap entry $port_clocks {lindex $entry 2}]] / double([llength $port_clocks])}]
 utl::info FLW 978 [format "%d port registers, clocked at %.1f ps on the mean at the slow corner." [llength $port_clocks] $port_mean]
+# Sign-off's port skew counts from the mean of all the top's registers, not
+# of the port registers alone: in run plf-route-9 the port registers' mean lay
+# 17.5 ps after it, and the final ECO's port skew round had to move them
+# back. They are balanced against the mean of all the top's registers
+# (top_mean, above).
+set port_reference $top_mean
+utl::info FLW 975 [format "Port registers balanced against the mean of all the top's registers, %.1f ps." $port_reference]
 set root_nets [list [$clock_port getNet] $entry_net]
 set groups [dict create]
 foreach entry $port_clocks {
   lassign $entry inst_name clock_iterm arrival
-  if {abs($arrival - $port_mean) <= $::env(PLF_PORT_SKEW_TARGET)} {
+  if {abs($arrival - $port_reference) <= $::env(PLF_PORT_SKEW_TARGET)} {
     continue
   }
   if {![plf_ungated [$clock_iterm getNet] $root_nets]} {
-    utl::warn FLW 990 [format "%s is clocked %+.1f ps from the mean behind a clock gate, and stays." $inst_name [expr {$arrival - $port_mean}]]
+    utl::warn FLW 990 [format "%s is clocked %+.1f ps from the mean behind a clock gate, and stays." $inst_name [expr {$arrival - $port_reference}]]
     continue
   }
   dict lappend groups [lindex [split $inst_name .] 0] $clock_iterm
@@ -438,7 +445,7 @@ dict for {cluster iterms} $clusters {
   set best 0
   foreach tap $taps {
     lassign $tap net tap_x tap_y tap_arrival
-    set gap [expr {$port_mean - $leaf_allowance - $tap_arrival}]
+    set gap [expr {$port_reference - $leaf_allowance - $tap_arrival}]
     if {$gap < 0} {
       continue
     }
@@ -465,7 +472,7 @@ dict for {cluster iterms} $clusters {
   while {1} {
     set arrival [tcl::mathfunc::max {*}[lmap iterm $iterms {
       get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
-    if {$arrival >= $port_mean - 8.0 || $added >= 12} {
+    if {$arrival >= $port_reference - 8.0 || $added >= 12} {
       break
     }
     set input [[$leaf findITerm A] getNet]
@@ -482,7 +489,7 @@ dict for {cluster iterms} $clusters {
     incr added
   }
   utl::info FLW 984 [format "%s: %d port registers on %s from %s, %d delay buffers, latest at %.1f ps against the mean %.1f ps." \
-    $cluster [llength $iterms] $leaf_name [$tap_net getName] $added $arrival $port_mean]
+    $cluster [llength $iterms] $leaf_name [$tap_net getName] $added $arrival $port_reference]
 }
 utl::info FLW 980 "$moved_registers port registers on leaves of their own."
 

@@ -3,6 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] object_order.tcl]
+
 # The register that drives a net, through buffers and inverters
 proc driving_register {net} {
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
@@ -55,7 +57,7 @@ proc loaded_registers {net} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 # The partitions whose pins a net reaches, through buffers
@@ -76,7 +78,7 @@ proc loaded_partitions {net} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 # The partitions, each slice with its group
@@ -141,7 +143,7 @@ dict for {key partition} $partitions {
   }
   set low [expr {$low - round(10.0 * $dbu)}]
   set high [expr {$high + round(10.0 * $dbu)}]
-  dict set members $key [lsort -unique $found]
+  dict set members $key [by_name $found]
   dict set spans $key [list [expr {max($low, [[$block getCoreArea] xMin])}] [expr {min($high, [[$block getCoreArea] xMax])}]]
 }
 

@@ -1,6 +1,7 @@
 # Top-level scan chains
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] object_order.tcl]
 set db [ord::get_db]
 set ::scan_band [expr {10 * [$block getDbUnitsPerMicron]}]
 set ::scan_buffer_master [$db findMaster $::env(PLF_PORT_BUFFER)]
@@ -282,7 +283,7 @@ dict for {domain flops} $domain_flops {
 }
 
 # Leave the first stages that were swapped out of the chains
-foreach flop [lsort -unique $first_stages] {
+foreach flop [by_name $first_stages] {
   if {[string match SDFH* [[$flop getMaster] getName]]} {
     utl::warn FLW 953 "[$flop getName] takes data from another clock domain and stays out of the chains."
     dict for {domain flops} $domain_flops {
@@ -481,7 +482,7 @@ proc stitch_chain {chain elements {runs {}}} {
   $scan_out connect $out_net
   add_cell $::scan_buffer_master "scan_out_port_buffer_$chain" $previous $out_net [pin_place $scan_out]
 
-  foreach net [lsort -unique $old_nets] {
+  foreach net [by_name $old_nets] {
     remove_dead_drivers $net
   }
   set through [expr {[llength $partitions] ? " ([join $runs { + }]) through [join $partitions {, }]" : ""}]
