@@ -350,10 +350,13 @@ The top's port registers stand in the channel along the whole top, under
 the ports they serve, while the register tree comes from the top region in
 the west, so the tree builder left them up to 90 ps from their mean (run
 plf-route-4). After the tree is built, every port register more than 20 ps
-from the mean whose clock comes through buffers alone moves to a leaf of
-its own, fed from a nearby net of the register tree that is early enough,
-with delay buffers up to the mean. A register behind a clock gate never
-moves.
+from the mean clock arrival of all the top's registers (the mean that
+sign-off's port skew counts from) whose clock comes through buffers alone
+moves to a leaf of its own, fed from a nearby net of the register tree that
+is early enough, with delay buffers up to the mean. A register behind a
+clock gate never moves. Up to commit 0a23492 the repair measured them
+against the port registers' own mean, which lay 17.5 ps after the mean of
+all registers in run plf-route-9.
 
 The scan lockup latches at the partitions take their clock from a lockup
 leaf of each partition: five delay buffers behind the partition's trunk
@@ -504,7 +507,24 @@ the fast corner stays at 3 ps or its base figure. Such a swap moves no cell
 and no wire, so the base's parasitics stay valid. The round then runs the
 flow's final report and GDS on its database, and a partition writes its views
 for the top's round. Each round records the instances changed and the SLVT
-share in its run record. The base revision is tagged as the rollback point
+share in its run record.
+
+A path from a top input to a partition is timed by neither round in full:
+the partition's round times it against the partition's port budget, and
+the top's round through the partition's view. The flat timing across the
+levels (``make flat-timing-stepping2``) times it whole. Where that fails at
+an endpoint inside a partition, the partition's round ends with a
+flat-timing gain round (``eco/flat_gain.tcl``), which reads the endpoint and
+the gain it needs (the flat miss plus the 5 ps target) from
+``eco/stepping2_gains_LEVEL.txt``. It swaps only the cells of the endpoint's
+own chain, those whose output drives nothing but the next pin of the path,
+so that no other endpoint's timing moves, nor the hold that the view asks
+at the partition's pin; then the partition's views and the top's round are
+made again. In run plf_slice-stepping2-4 it took the slice's egress skid
+gate enable up by 25.8 ps and its response gate enable by 13.3 ps, and the
+flat timing of run plf-stepping2-3 passes.
+
+The base revision is tagged as the rollback point
 (``base-1.0ghz``) once every level of it passes sign-off or is open only on
 rows whose reason lies in the sign-off command itself ('tool:'). The top's
 ``ir`` rows are such rows.
@@ -523,6 +543,18 @@ parasitics have left a few endpoints a few picoseconds under hold after it
 (25 endpoints, 5.7 ps at worst, in an earlier build on the same views,
 whose database was lost with its machine before it was recorded).
 
+A build of a level remakes the same database at the same thread count
+(``NUM_CORES`` is pinned for each level). The top's flow scripts once sorted
+lists of database objects by their handles' text, which holds a memory
+address, so the top's register groups, and with them its placement, changed
+at each build (runs plf-route-7 to plf-route-9). They order such lists by
+name (``flow/plf/object_order.tcl``) since commit 0a23492, and three builds
+of the top gave the same database through the clock tree. Scripts shared
+with the partitions (``cts_scan_order.tcl``, ``cts_macro_clocks.tcl``,
+``eco/vt_swap.tcl``) still sort some lists of database objects that way;
+there the order decides only between equal choices, and they are left until
+the partitions are rebuilt.
+
 The slice's final ECO (``make views-plf_slice``) has a hold round of the
 same script too, in each sign-off mode at the fast corner, with a target of
 10 ps. Timed flat at the top, hold inside a slice reads worse than in the
@@ -537,7 +569,7 @@ paths within 5% of the period of the mean clock arrival of all registers on
 the clock (50 ps, and 48.08 ps at the second stepping), and the clock tree
 repair balances them on placement parasitics. Once routed they spread to
 63.4 ps in run plf-route-8 and 54.1 ps in run plf-route-9, mostly late as a
-group, because the repair balances them against their own mean. The round
+group, because the repair then balanced them against their own mean. The round
 reads the routed parasitics and works at the slow corner with a target of
 38 ps. In each step it tries the clock buffers and clock gates on the paths
 of the twelve registers farthest beyond the target, in a faster flavour for

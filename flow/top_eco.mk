@@ -28,7 +28,7 @@ PLF_TOP_ECO_RESULTS = $(PLF_FLOW_ROOT)/build/plf/results/asap7/plf/eco
 # before it was recorded, left 25 endpoints up to 5.7 ps under hold after
 # the flow's own repair, which inserts buffers only before routing.
 PLF_TOP_HOLD_TARGET = 3
-PLF_TOP_HOLD_SETUP_FLOOR = 45
+PLF_TOP_HOLD_SETUP_FLOOR = 40
 
 # Port skew round, ahead of the hold round: target in ps at the slow corner,
 # against sign-off's 50 ps (48.08 ps at the second stepping), with room for

@@ -146,7 +146,10 @@ foreach marker $markers {
     utl::error FLW 999 "No grid via on $layer beside the marker at ($x0, $y0) um."
   }
 }
-set marker_nets [lsort -unique $marker_nets]
+# Once each, in the order of their names (flow/plf/object_order.tcl): a
+# plain lsort orders the handles by a memory address
+source [file join [file dirname [info script]] .. plf object_order.tcl]
+set marker_nets [by_name $marker_nets]
 puts "Final ECO: $removed grid vias removed, [llength $marker_nets] signal nets to route again"
 
 if {[llength $marker_nets]} {

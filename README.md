@@ -206,13 +206,27 @@ Open, each with its reason (`signoff/pending` has the rows):
   The final ECO's hold round runs in the flow mode of the constraints,
   whose inputs arrive 10 ps early, and it leaves six endpoints under its
   3 ps target with no cell that it may swap.
-- The clock tree repair (`flow/plf/cts_repair.tcl`) balances the top's
-  port registers against their own mean, which lay 17.5 ps after the mean
-  of all registers in run `plf-route-9`, so the final ECO's round has to
-  move them back. The repair is unchanged, because the top was not rebuilt
-  from its clock tree.
-- The top's placement differs at each build, so `make final-eco-plf` does
-  not remake an earlier run's layout.
+- The top rebuilt at commit 0a23492 (run `plf-route-10`) is not signed
+  off yet: the figures above are those of run `plf-eco-1`, whose layout was
+  built with the flow of commit 918a77c and which `make` no longer remakes.
+  Two flow changes came in: the top's scripts had sorted lists of database
+  objects by their handles' text, which holds a memory address, so the
+  register groups and the placement changed at each build; they now order
+  them by name (`flow/plf/object_order.tcl`), and three builds gave the
+  same database through the clock tree. And the clock tree repair
+  (`flow/plf/cts_repair.tcl`) now balances the port registers against the
+  mean of all the top's registers, which sign-off's port skew counts from,
+  not against their own mean (17.5 ps apart in run `plf-route-9`); the
+  port skew before the final ECO's round is 44.7 ps at SS (54.1 ps in run
+  `plf-route-9`), and 35.2 ps after one swap. Its final ECO with the hold
+  round's 45 ps setup floor left one endpoint at -1.4 ps of hold
+  (`u_liveness.quiet_met[60]`), and sign-off's `slack` failed on it; the
+  floor is lowered to 40 ps and the final ECO run again (run `plf-eco-2`).
+- Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
+  `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) still order some
+  lists of database objects by their handles' text, where the order decides
+  only between equal choices; they are left until the partitions are
+  rebuilt, since a change to them remakes the partitions.
 - Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`),
   pruner 31.1% against 48%. The pruner's 48% strip did not route, with the
   present crossbar or with a narrower one (runs `plf_pruner-route-1` and
