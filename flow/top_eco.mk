@@ -25,7 +25,9 @@ PLF_TOP_ECO_RESULTS = $(PLF_FLOW_ROOT)/build/plf/results/asap7/plf/eco
 # floor is the second stepping's 38.5 ps cut of the period and 1.5 ps to
 # spare, so that no hold swap takes margin that the stepping needs. It was
 # 45 ps until run plf-eco-2, whose first final ECO left
-# u_liveness.quiet_met[60] at -1.4 ps of hold with no swap above that floor. A build
+# u_liveness.quiet_met[60] at -1.4 ps of hold; at 40 ps the round ended the
+# same, so the floor was not what held it (the swaps in
+# flow/plf_eco/eco_swaps.txt mended it), and the run was made at 40 ps. A build
 # of the top on the views of run plf_slice-eco-3, whose database was lost
 # before it was recorded, left 25 endpoints up to 5.7 ps under hold after
 # the flow's own repair, which inserts buffers only before routing.

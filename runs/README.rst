@@ -419,6 +419,39 @@ SRAM views are estimates.
      - 3,546
      - \-
 
+   * - `plf-route-10 <plf-route-10.rst>`_
+     - 0a23492
+     - GDS; placement repeatable; port registers balanced against all registers' mean
+     - +0.2 (global route)
+     - 0
+     - +12.6 / +1.2 (global route, flow mode)
+     - 0
+     - 0
+     - 3,530
+     - \-
+
+   * - `plf-eco-2 <plf-eco-2.rst>`_
+     - 1dc1036
+     - final ECO on plf-route-10's base, SIGNOFF OPEN (ir 'tool:' rows), port skew 33.9 ps
+     - 0.0 (latch borrowing)
+     - 0
+     - \- / +2.4
+     - 0
+     - 0
+     - 3,530
+     - \-
+
+   * - `plf-stepping2-4 <plf-stepping2-4.rst>`_
+     - 1dc1036
+     - ECO round at 0.9615 ns on plf-eco-2 (0 cells), SIGNOFF OPEN (ir 'tool:' rows); flat timing FAIL, 1 endpoint, -6.6 ps
+     - 0.0 (latch borrowing)
+     - 0
+     - \- / +2.4
+     - not routed again
+     - 0
+     - 3,530
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and

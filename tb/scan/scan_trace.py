@@ -37,7 +37,9 @@ def is_clock_gate(master):
 
 def strip(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    # An attribute (* ... *), but not the event control @(*), which would
+    # otherwise open one that runs to the next *), across modules
+    text = re.sub(r"\(\*(?!\)).*?\*\)", " ", text, flags=re.S)
     return re.sub(r"//[^\n]*", " ", text)
 
 

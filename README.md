@@ -12,7 +12,7 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-9` (its final ECO, run `plf-eco-1`, moved no cell), made by `make
+The picture is the routed top of run `plf-route-10` (its final ECO, run `plf-eco-2`, moved no cell), made by `make
 picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
@@ -31,14 +31,14 @@ Base revision, 1.0 GHz:
   its clock leaf repeaters swapped to the L flavour and a hold round that
   takes every endpoint to 10 ps at the fast corner, hold +10.1 ps).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  OPEN on `ir` alone (run `plf-eco-1`, `runs/plf-eco-1.rst`, the routed
-  base of run `plf-route-9` with the final ECO run again), on its two
+  OPEN on `ir` alone (run `plf-eco-2`, `runs/plf-eco-2.rst`, the final ECO
+  of run `plf-route-10`, built by `make` at commit 1dc1036), on its two
   'tool:' rows: sign-off's drop analysis puts each partition pin shape's
   current on one node and reads 4.99% (VDD) and 7.85% (VSS) against 2.5%;
   the project's own check with the partitions' current spread along their
-  pins reads 0.86% and 0.70% and stands in. Every other check passes:
-  setup +7.5 ps, hold +1.2 ps, port skew 37.5, 39.3 and 41.8 ps (SS, TT,
-  FF) against 50 ps.
+  pins reads 0.75% and 0.66% and stands in. Every other check passes: setup 0.0 ps at a
+  scan lockup latch that borrows (+109.7 ps at TT), hold +2.4 ps, port
+  skew 33.9, 26.2 and 26.2 ps (SS, TT, FF) against 50 ps.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -52,12 +52,13 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
   the flat timing across the levels had failed. Setup +16.6 ps, hold
   +10.1 ps, port skew 35.5 ps against 48.08 ps.
 - `plf`: SIGNOFF OPEN on `ir` alone, on its own two 'tool:' rows (run
-  `plf-stepping2-3` on the base of run `plf-eco-1` and the slice views of
-  run `plf_slice-stepping2-4`), 2 cells swapped (0.007%). Setup 0.0 ps at a
-  scan lockup latch that borrows 11.7 ps, and +10.0 ps at the worst
-  flip-flop or clock gate; hold +1.2 ps; port skew 41.8 ps (FF) against
-  48.08 ps. Flat timing across the levels passes (0.0 ps at the same
-  latch, +6.7 ps at the worst clock gate, hold +1.0 ps).
+  `plf-stepping2-4` on the base of run `plf-eco-2` and the slice views of
+  run `plf_slice-stepping2-4`), no cell changed. Setup 0.0 ps at the
+  borrowing scan lockup latch, hold +2.4 ps, port skew 33.9 ps (SS)
+  against 48.08 ps. The project's flat timing across the levels fails at
+  one endpoint of the top's own logic by 6.6 ps (Open, below). On the
+  earlier base of run `plf-eco-1`, run `plf-stepping2-3` (2 cells) passed
+  the flat timing (+6.7 ps at the worst clock gate).
 
 So the partitions are signed off in both revisions, and the top is open in
 both on the `ir` rows alone, whose reason is the analysis's model of a
@@ -67,10 +68,10 @@ recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +7.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +1.2 ps (FF); flat: setup +3.9 ps, hold +1.0 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-1` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top 0.0 ps (latch borrowing; +10.0 ps at flip-flops); flat: 0.0 ps (the same latch), +6.7 ps at the worst clock gate (was -19.2 ps at 3 endpoints in run `plf-stepping2-2`); hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-3` |
-| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 37.5, 39.3 and 41.8 ps (SS, TT, FF) | `plf-eco-1`, `plf-stepping2-3` |
-| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 2 (0.007%) | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-3` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top 0.0 ps (borrowing latch); hold: pruner +2.3 ps, slice +10.1 ps, top +2.4 ps (FF); flat: setup +2.8 ps, hold +2.4 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-2` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top 0.0 ps (latch borrowing); flat: FAIL, 1 endpoint, -6.6 ps (`ahb_hsel` to `u_ahb_slave.ready`, counted from all registers' mean), every path across a partition's edge passing (+16.6 ps at the worst clock gate); hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-4` |
+| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 33.9, 26.2 and 26.2 ps (SS, TT, FF) | `plf-eco-2`, `plf-stepping2-4` |
+| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 0 | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-4` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -79,13 +80,13 @@ recorded run of each level and stepping.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,127 | `plf-route-7` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-1` |
-| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.89% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-1`); stepping: 0.69% slice, 0.81% pruner, 0.89% top (`*-stepping2-*`) | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.86% and 0.70% by the own check (`plf-eco-1`; stepping 0.90% and 0.73%, `plf-stepping2-3`) | signoff `ir`; `make check-ir-plf` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-2` |
+| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.91% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-2`); stepping: 0.69% slice, 0.81% pruner, 0.91% top (`*-stepping2-*`) | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-2`; stepping 0.78% and 0.68%, `plf-stepping2-4`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 9 (-19.2 ps; 7 in the slices, 2 in the top's own logic at -10.3 ps) | `trial-0.9615-6` (`plf-eco-1`) |
+| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 9 (-19.2 ps; 7 in the slices, 2 in the top's own logic at -10.3 ps) | `trial-0.9615-6` (`plf-eco-1`; not run on `plf-eco-2`) |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
 drop figure is an estimate. The figures come from the runs named in the
@@ -149,26 +150,29 @@ Closed:
   rates at 4.00, 100% of lines and branches at every level).
 - The pruner and the slice, signed off at 1.0 GHz and in the second
   stepping at 961.5 ps.
-- The top routed clean (runs `plf-route-7` and `plf-route-9`): every
-  lockup latch beside its lockup leaf (no clock pin over 60 ps), no router
-  marker, hold met at every corner, and every sign-off check passing but
-  `ir` ('tool:' rows), in the base (run `plf-eco-1`) and in the second
-  stepping (run `plf-stepping2-3`).
-- The top's port skew: the final ECO's port skew round
-  (`eco/port_skew.tcl`) brings it to 37.5, 39.3 and 41.8 ps (SS, TT, FF),
-  inside the second stepping's 48.08 ps.
+- The top routed clean (runs `plf-route-7`, `plf-route-9` and
+  `plf-route-10`): every lockup latch beside its lockup leaf (no clock pin
+  over 60 ps), no router marker, hold met at every corner, and every
+  sign-off check passing but `ir` ('tool:' rows), in the base (run
+  `plf-eco-2`) and in the second stepping (run `plf-stepping2-4`).
+- The top's port skew: 33.9, 26.2 and 26.2 ps (SS, TT, FF), inside the
+  second stepping's 48.08 ps, with the clock tree repair balancing the port
+  registers against all registers' mean and one swap of the final ECO's
+  port skew round (`eco/port_skew.tcl`).
 - The second stepping at every level, with its own sign-off configuration,
   `[frozen]` table (ports, logic, clock tree, placement, pins, every
   routing layer), goals (period, at most 4% of cells changed) and per-round
   records of the cells changed and the SLVT share.
-- The project's own checks on the layouts of runs `plf-eco-1` and
-  `plf-stepping2-3`: flat timing (both revisions, both corners, both
-  modes, all passing), trial timing, clock report, channels, SLVT,
-  spread drop, and the top's shift simulation. Each check was seen to fail
+- The project's own checks on the layouts of runs `plf-eco-2` and
+  `plf-stepping2-4`: flat timing (both revisions, both corners, both
+  modes; one miss in the stepping, below), channels, SLVT, spread drop,
+  and the top's shift simulation; trial timing and the clock report on
+  run `plf-eco-1`'s layout. Each check was seen to fail
   on a bad input (`tests/cases/`).
 - RTL freeze.
 - The base is tagged `base-1.0ghz` as the rollback point, with the top's
-  `ir` rows open.
+  `ir` rows open (commit 82ba5db, the layout of run `plf-eco-1`, which the
+  flow of that commit does not remake exactly).
 
 Open, each with its reason (`signoff/pending` has the rows):
 
@@ -202,26 +206,35 @@ Open, each with its reason (`signoff/pending` has the rows):
   (426.9 ps), 39.8 ps apart. A change that moves another path across a
   partition's edge needs the flat timing again and, if it fails, a new line
   in the gains file.
-- Hold at the top is thin: +1.2 ps at FF in both revisions, +1.0 ps flat.
-  The final ECO's hold round runs in the flow mode of the constraints,
-  whose inputs arrive 10 ps early, and it leaves six endpoints under its
-  3 ps target with no cell that it may swap.
-- The top rebuilt at commit 0a23492 (run `plf-route-10`) is not signed
-  off yet: the figures above are those of run `plf-eco-1`, whose layout was
-  built with the flow of commit 918a77c and which `make` no longer remakes.
-  Two flow changes came in: the top's scripts had sorted lists of database
-  objects by their handles' text, which holds a memory address, so the
-  register groups and the placement changed at each build; they now order
-  them by name (`flow/plf/object_order.tcl`), and three builds gave the
-  same database through the clock tree. And the clock tree repair
-  (`flow/plf/cts_repair.tcl`) now balances the port registers against the
-  mean of all the top's registers, which sign-off's port skew counts from,
-  not against their own mean (17.5 ps apart in run `plf-route-9`); the
-  port skew before the final ECO's round is 44.7 ps at SS (54.1 ps in run
-  `plf-route-9`), and 35.2 ps after one swap. Its final ECO with the hold
-  round's 45 ps setup floor left one endpoint at -1.4 ps of hold
-  (`u_liveness.quiet_met[60]`), and sign-off's `slack` failed on it; the
-  floor is lowered to 40 ps and the final ECO run again (run `plf-eco-2`).
+- Hold at the top is thin: +2.4 ps at FF in both revisions, and flat.
+  The final ECO's hold round leaves two endpoints under its 3 ps target.
+- Flat timing of the second stepping on the rebuilt top (run
+  `plf-stepping2-4`) fails at SS in mode func at one endpoint, -6.6 ps:
+  `ahb_hsel` to `u_ahb_slave.ready`, in the top's own logic. The flat check
+  counts every port from the mean clock arrival of all registers, the
+  partitions' included (454.9 ps), while this port's registers are the
+  top's, whose mean (421.9 ps) sign-off counts from and passes the path;
+  the reading is about 33 ps pessimistic for it. The check's one reference
+  suits the crossbar inputs, whose port registers are inside the slices,
+  but not the AHB-Lite ports. The fix, a reference for each port from its
+  own port registers in `scripts/flat_timing.tcl`, is not made. The
+  earlier base's stepping (run `plf-stepping2-3`) passed it.
+- The top's layout of runs `plf-route-10` and `plf-eco-2` is the first that
+  `make` remakes: the top's scripts had sorted lists of database objects by
+  their handles' text, which holds a memory address, so its register
+  groups and placement changed at each build; they order them by name
+  (`flow/plf/object_order.tcl`) since commit 0a23492, and three builds gave
+  the same database through the clock tree. Detailed routing and the later
+  stages were run once on it, so their repeat is not shown. The clock tree
+  repair now balances the port registers against the mean of all the
+  top's registers (port skew 44.6 ps before the final ECO's round, against
+  54.1 ps in run `plf-route-9`). The final ECO needed four swaps from its
+  list (`flow/plf_eco/eco_swaps.txt`) for a hold miss that its round could
+  not mend (`runs/plf-eco-2.rst`).
+- The slices' flip-flops are clocked about 40 to 46 ps after the top's
+  registers (the clock tree repair delays only an early partition), so the
+  top's hold repair buffers the crossbar inputs into the slices, and the
+  slices' crossbar paths need the flat-timing gain round at the stepping.
 - Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
   `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) still order some
   lists of database objects by their handles' text, where the order decides
