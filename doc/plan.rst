@@ -512,7 +512,11 @@ share in its run record.
 A path from a top input to a partition is timed by neither round in full:
 the partition's round times it against the partition's port budget, and
 the top's round through the partition's view. The flat timing across the
-levels (``make flat-timing-stepping2``) times it whole. Where that fails at
+levels (``make flat-timing-stepping2``) times it whole, with the top's port
+budgets counted from the mean clock arrival at the top's own registers, as
+the top's sign-off counts them (since the commit of run trial-0.9615-7;
+before, from the mean of every register, the partitions' included, 33 to
+40 ps later at the slow corner). Where that fails at
 an endpoint inside a partition, the partition's round ends with a
 flat-timing gain round (``eco/flat_gain.tcl``), which reads the endpoint and
 the gain it needs (the flat miss plus the 5 ps target) from
@@ -582,7 +586,11 @@ at 20 ps or its value before, and the worst hold at -10 ps or its value
 before, which the hold round then mends. The trunk to the partitions and the
 scan lockup leaves are not touched. In run plf-eco-1 it took the spread
 from 54.1 to 38.5 ps in 18 swaps, and sign-off read 37.5, 39.3 and 41.8 ps
-at SS, TT and FF.
+at SS, TT and FF. Since commit 0a23492 the clock tree repair balances the
+port registers against the mean of all the top's registers, the round's
+own reference: in run plf-route-10 they spread 44.6 ps before the round,
+and after its one swap sign-off read 33.9, 26.2 and 26.2 ps (run
+plf-eco-2).
 
 RTL freeze
 ----------

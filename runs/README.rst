@@ -443,7 +443,7 @@ SRAM views are estimates.
 
    * - `plf-stepping2-4 <plf-stepping2-4.rst>`_
      - 1dc1036
-     - ECO round at 0.9615 ns on plf-eco-2 (0 cells), SIGNOFF OPEN (ir 'tool:' rows); flat timing FAIL, 1 endpoint, -6.6 ps
+     - ECO round at 0.9615 ns on plf-eco-2 (0 cells), SIGNOFF OPEN (ir 'tool:' rows); flat timing FAIL, 1 endpoint, -6.6 ps, counted from all registers' mean; PASS counted from the top's own, as sign-off counts (trial-0.9615-7)
      - 0.0 (latch borrowing)
      - 0
      - \- / +2.4
@@ -456,9 +456,10 @@ The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and
 `trial-0.9615-5 <trial-0.9615-5.rst>`_ (run plf-route-9) and
-`trial-0.9615-6 <trial-0.9615-6.rst>`_ (run plf-eco-1) (trial
-timing at 0.9615 ns, with flat timing, clock report, shift simulation and
-layout checks in the last two). Those of run plf-route-7 and of the second
+`trial-0.9615-6 <trial-0.9615-6.rst>`_ (run plf-eco-1) and
+`trial-0.9615-7 <trial-0.9615-7.rst>`_ (run plf-eco-2) (trial
+timing at 0.9615 ns, with flat timing and the clock report in the last
+three, and the shift simulation and layout checks in -5 and -6). Those of run plf-route-7 and of the second
 stepping are in their own records.
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the

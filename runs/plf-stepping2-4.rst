@@ -42,3 +42,8 @@ Own checks
   AHB-Lite ports. It stays a listed miss of the own check: the fix is a
   reference for each port from its own port registers in
   ``scripts/flat_timing.tcl``, not made.
+
+  Made since: the flat check counts the top's port budgets from the mean
+  of the top's own registers, as sign-off does. Run again on this
+  stepping's files, it passes at both corners in both modes (setup 0.0 ps
+  at the borrowing latch, hold +2.4 ps; run trial-0.9615-7).

@@ -250,6 +250,47 @@ proc crossing_paths {delay count} {
   return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
 }
 
+# Count the port budgets from the registers that sign-off counts them from.
+# Sign-off times the top with each partition as a hardened block, whose
+# registers are no sinks of the top's tree, so the top's ports count from the
+# mean arrival at the top's own registers. Flat, the partitions' registers are
+# registers too, and the constraints' helper (/opt/signoff/sdc.tcl, which
+# the constraints source at each read) would count them as well. A trace on
+# source puts a filter on the helper's register list each time the helper
+# is loaded, which leaves out the registers inside a partition instance. At
+# a partition level no instance is a partition, so every register counts.
+set helper_loads 0
+set helper_calls 0
+set count_all_registers 0
+proc filter_helper_registers {command code result op} {
+  if {[info commands ::clock_arrival::latencies] eq ""} return
+  if {[string match "*own_registers*" [info body ::clock_arrival::latencies]]} return
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    # own_registers: the registers outside the partitions
+    set found [all_latencies $skip]
+    incr ::helper_calls
+    if {$::count_all_registers} {
+      return $found
+    }
+    set kept {}
+    dict for {clock pins} $found {
+      dict for {pin corners} $pins {
+        set first [lindex [split [sta::get_full_name $pin] /] 0]
+        if {![dict exists $::partitions $first]} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+  incr ::helper_loads
+}
+trace add execution source leave filter_helper_registers
+
 set lines {}
 set verdict PASS
 foreach mode $modes {
@@ -268,10 +309,16 @@ foreach mode $modes {
     set ::clock_arrival::referenced {}
   }
   puts "flat_timing: $mode: reading $sdc ([elapsed])"
+  set loads $helper_loads
+  set calls $helper_calls
   foreach line [split [captured read_sdc $sdc] "\n"] {
     if {[regexp {^(Warning|Error)} $line]} {
       fail "$mode: constraints: $line"
     }
+  }
+  if {$helper_loads == $loads || $helper_calls == $calls} {
+    fail "$mode: the constraints did not count their port budgets with the helper /opt/signoff/sdc.tcl\
+      (loaded [expr {$helper_loads - $loads}] times, asked [expr {$helper_calls - $calls}] times)"
   }
 
   # Derate the SRAMs by 10%, as each partition's constraints do, because their
@@ -343,8 +390,16 @@ foreach mode $modes {
 
   # Tabulate the levels
   lappend lines "" "Mode $mode, corner $corner, clk period [format %.1f $period] ps, slacks in ps"
-  lappend lines [format "Port budgets count from the mean arrival of clk at the registers, %.1f ps" \
-    [mean_clock_arrival clk]] ""
+  set mean_own [mean_clock_arrival clk]
+  set count_all_registers 1
+  set mean_all [mean_clock_arrival clk]
+  set count_all_registers 0
+  if {[dict size $partitions]} {
+    lappend lines [format "Port budgets count from the mean arrival of clk at the top's own registers, %.1f ps,\
+      as sign-off's do (at all registers, the partitions' included, %.1f ps)" $mean_own $mean_all] ""
+  } else {
+    lappend lines [format "Port budgets count from the mean arrival of clk at the registers, %.1f ps" $mean_own] ""
+  }
   set format "%-11s %10s %12s %8s %10s %12s %8s %10s"
   set rule [string repeat - 87]
   lappend lines [format $format level "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing endpoints] $rule

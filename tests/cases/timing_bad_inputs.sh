@@ -125,6 +125,21 @@ grep -v "^set_timing_derate" "$root/constraints/plf_pruner.sdc" >"$bad/constrain
 expect_failure no_derates flat_timing.tcl "$bad" "no early derate" \
   PLF_LEVEL=plf_pruner PLF_LEVELS_DIR="$levels" PLF_MODES=func
 
+# Count the port budgets from the clock's edge instead of the helper's mean
+# arrival, which the check requires so that it counts as sign-off does
+bad=$scratch/no_helper
+rm -rf "$bad"
+mkdir -p "$bad/constraints"
+sed 's|^source /opt/signoff/sdc.tcl$|proc at_mean_arrival {clock} { return [list -clock $clock] }|' \
+  "$root/constraints/plf_pruner.sdc" >"$bad/constraints/plf_pruner.sdc"
+if grep -q "^proc at_mean_arrival" "$bad/constraints/plf_pruner.sdc"; then
+  expect_failure no_helper flat_timing.tcl "$bad" "did not count their port budgets with the helper" \
+    PLF_LEVEL=plf_pruner PLF_LEVELS_DIR="$levels" PLF_MODES=func
+else
+  echo "Case no_helper: MISS, the pruner's constraints do not source the helper"
+  failed=$((failed + 1))
+fi
+
 # Drop a port of the pruner that the top connects
 if [ -e "$levels/plf-base/layout/final.v" ] && [ -e "$levels/plf_slice-base/layout/final.v" ]; then
   bad=$scratch/missing_port
