@@ -346,6 +346,20 @@ markers in run plf-route-4). This departs from the double width that the
 plan first gave the trunk. The long nets of the register tree get double
 spacing.
 
+Each partition's flip-flops are balanced against the mean of the top's
+registers on placement parasitics, counting the clock pin's arrival plus
+the middle of the insertion delay in the partition's slow view. The trunk
+reaches a slice's clock pin at about 245 to 260 ps at the slow corner and
+the slice's own tree adds about 256 ps, more than the top's register tree
+takes from the entry buffer. So the register tree hangs behind delay
+buffers after the entry buffer, added until the top's mean comes within
+12 ps of the latest partition, and an earlier partition then gets delay
+buffers in front of its trunk leaf up to the same mean. Without the delay
+in front of the register tree, the slices' flip-flops were clocked 35 to
+45 ps after the top's registers (run plf-eco-2), and the flow's hold
+repair at the clock tree stage inserted 2,443 buffers. With one delay
+buffer it inserted 812 (run plf-route-11).
+
 The top's port registers stand in the channel along the whole top, under
 the ports they serve, while the register tree comes from the top region in
 the west, so the tree builder left them up to 90 ps from their mean (run

@@ -263,6 +263,64 @@ read_sdc $::env(PLF_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the top's register tree until the mean of the top's registers comes
+# within 12 ps of the latest partition's flip-flops. The trunk reaches the
+# slices' clock pins at about 260 ps at the slow corner and their own trees
+# take about 256 ps more, so with the register tree fed straight from the
+# entry buffer the slices' flip-flops were clocked 35 to 45 ps after the
+# top's registers (run plf-eco-2, make clock-report), and the delay buffers
+# below, which only hold back an early partition, could not mend it. Delay
+# buffers between the entry buffer and the register tree move every
+# register of the top by the same time; the balance below then pads the
+# pruner, and the port registers' leaves follow the mean.
+source [file join [file dirname [info script]] clock_report.tcl]
+proc plf_latest_partition {} {
+  set latest 0.0
+  foreach entry $::plf_macro_clock_pins {
+    set inst [[lindex $entry 0] getInst]
+    set view [[$inst getMaster] getName]
+    set middle [expr {([plf_view_insertion $::env(SLOW_LIB_FILES) $view min]
+      + [plf_view_insertion $::env(SLOW_LIB_FILES) $view max]) / 2.0}]
+    set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $middle)}]
+  }
+  return $latest
+}
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set tree_delay 0
+while {$tree_delay < 8} {
+  set latest [plf_latest_partition]
+  if {$mean_late >= $latest - 12.0} {
+    break
+  }
+  # The entry buffer's loads but the trunk's root: the register tree
+  set tree_loads {}
+  foreach iterm [$entry_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
+      lappend tree_loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $master clock_trunk_tree_delay_$tree_delay]
+  set output [odb::dbNet_create $block clock_trunk_tree_delay_${tree_delay}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $entry_net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [[$block findInst clock_entry] getLocation] x y
+  $buffer setLocation [expr {$x + ($tree_delay + 1) * [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  # The register tree's feed took the entry net's rule, with the trunk's
+  lappend ::plf_trunk $output
+  assign_ndr -ndr clock_trunk -net [$output getName]
+  estimate_parasitics -placement
+  incr tree_delay
+  source [file join [file dirname [info script]] clock_report.tcl]
+}
+utl::info FLW 973 [format "Register tree behind %d delay buffers: the top's registers at %.1f ps, the latest partition's flip-flops at about %.1f ps." \
+  $tree_delay $mean_late [plf_latest_partition]]
+
 # Balance each partition's flip-flops against the top's registers, because
 # the port budgets count from the mean arrival at the top's registers, and
 # that mean moved by 130 ps between two trials. Delay buffers go in front of
