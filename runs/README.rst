@@ -452,14 +452,59 @@ SRAM views are estimates.
      - 3,530
      - \-
 
+   * - `plf-route-11 <plf-route-11.rst>`_
+     - 508d6cd
+     - GDS; register tree behind a delay buffer, 812 hold buffers at the clock tree (2,443 before)
+     - +0.5 (global route)
+     - 0
+     - +24.9 / +10.0 (global route, flow mode)
+     - 0
+     - 0
+     - 3,448
+     - \-
+
+   * - `plf-eco-3 <plf-eco-3.rst>`_
+     - 508d6cd (empty swap list)
+     - final ECO on plf-route-11, SIGNOFF OPEN (ir 'tool:' rows); flat timing FAIL, 2 endpoints at FF, -2.8 ps
+     - +19.5
+     - 0
+     - \- / +2.5
+     - 0
+     - 0
+     - 3,448
+     - \-
+
+   * - `plf-eco-4 <plf-eco-4.rst>`_
+     - 508d6cd
+     - final ECO with four listed swaps, SIGNOFF OPEN (ir 'tool:' rows), flat timing PASS (hold +1.1 ps)
+     - +19.5
+     - 0
+     - \- / +2.5
+     - 0
+     - 0
+     - 3,448
+     - \-
+
+   * - `plf-stepping2-5 <plf-stepping2-5.rst>`_
+     - 508d6cd
+     - ECO round at 0.9615 ns on plf-eco-4 (0 cells), SIGNOFF OPEN (ir 'tool:' rows); flat timing PASS
+     - +0.2 (latch)
+     - 0
+     - \- / +2.5
+     - not routed again
+     - 0
+     - 3,448
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and
 `trial-0.9615-5 <trial-0.9615-5.rst>`_ (run plf-route-9) and
 `trial-0.9615-6 <trial-0.9615-6.rst>`_ (run plf-eco-1) and
-`trial-0.9615-7 <trial-0.9615-7.rst>`_ (run plf-eco-2) (trial
-timing at 0.9615 ns, with flat timing and the clock report in the last
-three, and the shift simulation and layout checks in -5 and -6). Those of run plf-route-7 and of the second
+`trial-0.9615-7 <trial-0.9615-7.rst>`_ (run plf-eco-2) and
+`trial-0.9615-8 <trial-0.9615-8.rst>`_ (run plf-eco-3) (trial
+timing at 0.9615 ns, with the clock report in the last four and flat
+timing in -5 to -7, and the shift simulation and layout checks in -5 and -6). Those of run plf-route-7 and of the second
 stepping are in their own records.
 In the placement runs, hold is shown before the clock tree, with ideal
 clocks, so the fast-corner misses are not yet repaired. Routed runs give the

@@ -2,36 +2,36 @@ name,figure,value
 plf-base,bench_cycles,10837
 plf-base,bench_lookup_rate,4
 plf-base,bench_request_rate,4
-plf-base,cell_area_um2,3530.05
+plf-base,cell_area_um2,3448.07
 plf-base,core_area_um2,81083
 plf-base,die_area_um2,81830.9
 plf-base,excepted_endpoints,20
 plf-base,exceptions,6
-plf-base,hold_slack_ns,0.002423
+plf-base,hold_slack_ns,0.00246
 plf-base,max_delays_ns,11
 plf-base,period_ns,1
-plf-base,power_mw,206.904
-plf-base,setup_slack_ns,0
+plf-base,power_mw,206.551
+plf-base,setup_slack_ns,0.019492
 plf-base,synth_cells,20127
 plf-base,timed_endpoints,18042
-plf-base,wire_length_um,333299
+plf-base,wire_length_um,333485
 plf-stepping2,bench_cycles,10837
 plf-stepping2,bench_lookup_rate,4
 plf-stepping2,bench_request_rate,4
-plf-stepping2,cell_area_um2,3530.05
+plf-stepping2,cell_area_um2,3448.07
 plf-stepping2,core_area_um2,81083
 plf-stepping2,die_area_um2,81830.9
 plf-stepping2,eco_changed_pct,0
 plf-stepping2,excepted_endpoints,20
 plf-stepping2,exceptions,6
-plf-stepping2,hold_slack_ns,0.002423
+plf-stepping2,hold_slack_ns,0.00246
 plf-stepping2,max_delays_ns,10.9615
 plf-stepping2,period_ns,0.9615
-plf-stepping2,power_mw,212.372
-plf-stepping2,setup_slack_ns,0
+plf-stepping2,power_mw,212.006
+plf-stepping2,setup_slack_ns,0.000242
 plf-stepping2,synth_cells,20127
 plf-stepping2,timed_endpoints,18042
-plf-stepping2,wire_length_um,333299
+plf-stepping2,wire_length_um,333485
 plf_pruner-base,bench_cycles,10837
 plf_pruner-base,bench_lookup_rate,4
 plf_pruner-base,bench_request_rate,4

@@ -12,7 +12,7 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-10` (its final ECO, run `plf-eco-2`, moved no cell), made by `make
+The picture is the routed top of run `plf-route-11` (its final ECO, run `plf-eco-4`, moved no cell), made by `make
 picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
@@ -31,14 +31,14 @@ Base revision, 1.0 GHz:
   its clock leaf repeaters swapped to the L flavour and a hold round that
   takes every endpoint to 10 ps at the fast corner, hold +10.1 ps).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  OPEN on `ir` alone (run `plf-eco-2`, `runs/plf-eco-2.rst`, the final ECO
-  of run `plf-route-10`, built by `make` at commit 1dc1036), on its two
-  'tool:' rows: sign-off's drop analysis puts each partition pin shape's
-  current on one node and reads 4.99% (VDD) and 7.85% (VSS) against 2.5%;
-  the project's own check with the partitions' current spread along their
-  pins reads 0.75% and 0.66% and stands in. Every other check passes: setup 0.0 ps at a
-  scan lockup latch that borrows (+109.7 ps at TT), hold +2.4 ps, port
-  skew 33.9, 26.2 and 26.2 ps (SS, TT, FF) against 50 ps.
+  OPEN on `ir` alone (run `plf-eco-4`, `runs/plf-eco-4.rst`, the final ECO
+  of run `plf-route-11`, flow of commit 508d6cd), on its two 'tool:' rows:
+  sign-off's drop analysis puts each partition pin shape's current on one
+  node and reads 4.99% (VDD) and 7.85% (VSS) against 2.5%; the project's
+  own check with the partitions' current spread along their pins reads
+  0.75% and 0.66% and stands in. Every other check passes: setup +19.5 ps
+  at a scan lockup latch, hold +2.5 ps, port skew 34.9, 29.8 and 29.5 ps
+  (SS, TT, FF) against 50 ps.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -52,26 +52,25 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
   the flat timing across the levels had failed. Setup +16.6 ps, hold
   +10.1 ps, port skew 35.5 ps against 48.08 ps.
 - `plf`: SIGNOFF OPEN on `ir` alone, on its own two 'tool:' rows (run
-  `plf-stepping2-4` on the base of run `plf-eco-2` and the slice views of
-  run `plf_slice-stepping2-4`), no cell changed. Setup 0.0 ps at the
-  borrowing scan lockup latch, hold +2.4 ps, port skew 33.9 ps (SS)
-  against 48.08 ps. The project's flat timing across the levels passes
-  (run `trial-0.9615-7`), now that it counts the top's port budgets from
-  the top's own registers, as sign-off does; counted from the mean of
-  every register it had failed one AHB-Lite endpoint by 6.6 ps.
+  `plf-stepping2-5` on the base of run `plf-eco-4` and the slice views of
+  run `plf_slice-stepping2-4`), no cell changed. Setup +0.2 ps at the scan
+  lockup latch, hold +2.5 ps, port skew 34.9 ps (SS) against 48.08 ps.
+  The project's flat timing across the levels passes (hold +1.1 ps at
+  FF).
 
 So the partitions are signed off in both revisions, and the top is open in
 both on the `ir` rows alone, whose reason is the analysis's model of a
-hardened partition's supply pins. The base is tagged `base-1.0ghz` as the
-rollback point, with that row open. `runs/signoff.csv` holds the last
+hardened partition's supply pins. The base of run `plf-eco-4` is tagged
+`base-1.0ghz-2` as the rollback point, with that row open; `base-1.0ghz`
+marks the earlier base of run `plf-eco-1`. `runs/signoff.csv` holds the last
 recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top 0.0 ps (borrowing latch); hold: pruner +2.3 ps, slice +10.1 ps, top +2.4 ps (FF); flat: setup +2.8 ps, hold +2.4 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-2` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top 0.0 ps (latch borrowing); flat: setup 0.0 ps (the latch), hold +2.4 ps, +49.8 ps at the worst clock gate across a partition's edge; hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-4`; flat `trial-0.9615-7` |
-| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 33.9, 26.2 and 26.2 ps (SS, TT, FF) | `plf-eco-2`, `plf-stepping2-4` |
-| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 0 | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-4` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +19.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +2.5 ps (FF); flat: setup +25.1 ps, hold +1.1 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-4` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top +0.2 ps (the lockup latch); flat: setup +5.8 ps, hold +1.1 ps; hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-5` |
+| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 34.9, 29.8 and 29.5 ps (SS, TT, FF) | `plf-eco-4`, `plf-stepping2-5` |
+| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 0 | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-5` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -80,13 +79,13 @@ recorded run of each level and stepping.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,127 | `plf-route-7` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-2` |
-| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 0.91% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-2`); stepping: 0.69% slice, 0.81% pruner, 0.91% top (`*-stepping2-*`) | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-2`; stepping 0.78% and 0.68%, `plf-stepping2-4`) | signoff `ir`; `make check-ir-plf` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-3` |
+| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 1.07% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-4`); stepping: 0.69% slice, 0.81% pruner, 1.07% top (`*-stepping2-*`) | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-3`; stepping 0.78% and 0.68%, `plf-stepping2-5`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 4 (-8.8 ps), one in each slice, the slice's own failing path; none in the top's own logic or across a partition's edge | `trial-0.9615-7` (`plf-eco-2`) |
+| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 4 (-8.9 ps), one in each slice, the slice's own failing path; none in the top's own logic (+5.8 ps) or across a partition's edge | `trial-0.9615-8` (`plf-eco-3`) |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
 drop figure is an estimate. The figures come from the runs named in the
@@ -150,12 +149,18 @@ Closed:
   rates at 4.00, 100% of lines and branches at every level).
 - The pruner and the slice, signed off at 1.0 GHz and in the second
   stepping at 961.5 ps.
-- The top routed clean (runs `plf-route-7`, `plf-route-9` and
-  `plf-route-10`): every lockup latch beside its lockup leaf (no clock pin
+- The top routed clean (runs `plf-route-7`, `plf-route-9` to
+  `plf-route-11`): every lockup latch beside its lockup leaf (no clock pin
   over 60 ps), no router marker, hold met at every corner, and every
   sign-off check passing but `ir` ('tool:' rows), in the base (run
-  `plf-eco-2`) and in the second stepping (run `plf-stepping2-4`).
-- The top's port skew: 33.9, 26.2 and 26.2 ps (SS, TT, FF), inside the
+  `plf-eco-4`) and in the second stepping (run `plf-stepping2-5`).
+- The top's clock tree holds its register tree behind a delay buffer, so
+  that the slices are no longer clocked 35 to 45 ps after the top's
+  registers (run `plf-route-11`). The flow's hold repair at the clock tree
+  stage inserted 812 buffers instead of 2,443, the cell area fell from
+  3,530 to 3,448 um2, and the top's worst setup rose from 0.0 ps (a
+  borrowing latch) to +19.5 ps.
+- The top's port skew: 34.9, 29.8 and 29.5 ps (SS, TT, FF), inside the
   second stepping's 48.08 ps, with the clock tree repair balancing the port
   registers against all registers' mean and one swap of the final ECO's
   port skew round (`eco/port_skew.tcl`).
@@ -163,10 +168,12 @@ Closed:
   `[frozen]` table (ports, logic, clock tree, placement, pins, every
   routing layer), goals (period, at most 4% of cells changed) and per-round
   records of the cells changed and the SLVT share.
-- The project's own checks on the layouts of runs `plf-eco-2` and
-  `plf-stepping2-4`: flat timing (both revisions, both corners, both
-  modes, all passing), channels, SLVT, spread drop, the top's shift
-  simulation, trial timing and the clock report (run `trial-0.9615-7`).
+- The project's own checks on the rebuilt top: flat timing on runs
+  `plf-eco-4` and `plf-stepping2-5` (both corners, both modes, all
+  passing), SLVT on both, spread drop on the stepping; channels, spread
+  drop, the shift simulation, trial timing and the clock report on run
+  `plf-eco-3`, which has the same wires and four cells of another flavour
+  (runs `plf-eco-3`, `plf-eco-4`, `trial-0.9615-8`).
   Each check was seen to fail on a bad input (`tests/cases/`). The flat
   check counts the top's port budgets as sign-off does, from the mean of
   the top's own registers: it leaves the partitions' registers out of the
@@ -176,9 +183,10 @@ Closed:
   45 ps later) has that much more setup time and that much less hold time
   than the earlier count from every register's mean gave it.
 - RTL freeze.
-- The base is tagged `base-1.0ghz` as the rollback point, with the top's
-  `ir` rows open (commit 82ba5db, the layout of run `plf-eco-1`, which the
-  flow of that commit does not remake exactly).
+- The base of run `plf-eco-4` is tagged `base-1.0ghz-2` as the rollback
+  point, with the top's `ir` rows open. The older tag `base-1.0ghz`
+  (commit 82ba5db) marks the layout of run `plf-eco-1`, which the flow of
+  that commit does not remake exactly.
 
 Open, each with its reason (`signoff/pending` has the rows):
 
@@ -204,8 +212,8 @@ Open, each with its reason (`signoff/pending` has the rows):
   by their miss plus 5 ps, listed in `eco/stepping2_gains_plf_slice.txt`.
   Neither level's own round sees such a path: the slice times it against
   its port budget, which allows 45 ps for the top's buffering where the top
-  takes 131 ps (79 ps of it hold buffers, for the 149 ps of hold that the
-  slice's view asks at the pin), and the top times it through the slice's
+  of run `plf-stepping2-2` took 131 ps (79 ps of it hold buffers, for the 149 ps
+  of hold that the slice's view asked at the pin), and the top times it through the slice's
   view, whose setup on the pin is a single value written with no driving
   cell (31.5 ps optimistic on the worst path). The gains were set when the
   flat check counted the budgets from the mean of every register, the
@@ -214,24 +222,27 @@ Open, each with its reason (`signoff/pending` has the rows):
   are larger than the present check asks. A change that moves another path
   across a partition's edge needs the flat timing again and, if it fails,
   a new line in the gains file.
-- Hold at the top is thin: +2.4 ps at FF in both revisions, and flat.
-  The final ECO's hold round leaves two endpoints under its 3 ps target.
-- The top's layout of runs `plf-route-10` and `plf-eco-2` is the first that
-  `make` remakes: the top's scripts had sorted lists of database objects by
-  their handles' text, which holds a memory address, so its register
-  groups and placement changed at each build; they order them by name
-  (`flow/plf/object_order.tcl`) since commit 0a23492, and three builds gave
-  the same database through the clock tree. Detailed routing and the later
-  stages were run once on it, so their repeat is not shown. The clock tree
-  repair now balances the port registers against the mean of all the
-  top's registers (port skew 44.6 ps before the final ECO's round, against
-  54.1 ps in run `plf-route-9`). The final ECO needed four swaps from its
-  list (`flow/plf_eco/eco_swaps.txt`) for a hold miss that its round could
-  not mend (`runs/plf-eco-2.rst`).
-- The slices' flip-flops are clocked about 40 to 46 ps after the top's
-  registers (the clock tree repair delays only an early partition), so the
-  top's hold repair buffers the crossbar inputs into the slices, and the
-  slices' crossbar paths need the flat-timing gain round at the stepping.
+- Hold at the top is thin: +2.5 ps at FF in sign-off in both revisions,
+  and +1.1 ps in the flat timing, at a north request header input into
+  `u_slice1` (the slice's view reads such paths 5 to 10 ps better than
+  the flat timing). The final ECO's hold round works in the flow mode,
+  whose inputs arrive 10 ps early, and leaves 17 endpoints under zero
+  there, down to -7.1 ps.
+- The clock balance holds on placement parasitics, not after routing: the
+  slices 0 and 1 are still clocked about 19 ps after the top's registers at
+  SS, and the pruner, whose three delay buffers were set before routing,
+  31 ps after them (run `trial-0.9615-8`; before the change the slices
+  were 35 to 45 ps and the pruner 23 ps after). A path from a slice into
+  the top lost hold margin with the change, and two such paths needed the
+  final ECO's listed swaps (run `plf-eco-4`).
+- The top's scripts order lists of database objects by name since commit
+  0a23492 (`flow/plf/object_order.tcl`), and three builds gave the same
+  database through the clock tree. Run `plf-route-11` was built once, in a
+  scratch checkout on 12 threads, and its databases taken into the build
+  folder, where the stage stamps keep them. A second detailed route of the
+  earlier layout was stopped in its fourth pass when the two routers
+  together came near the machine's memory (about 35 GB each at peak), so
+  the repeat of a detailed route is not shown.
 - Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
   `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) still order some
   lists of database objects by their handles' text, where the order decides
