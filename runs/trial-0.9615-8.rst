@@ -5,7 +5,9 @@ trial-0.9615-8: trial timing and clock report of the rebuilt top
 sign-off runs of plf_slice-eco-4, plf_pruner-route-2 and plf-eco-3 (the
 layout of run plf-route-11 before the final ECO's four listed swaps of
 run plf-eco-4, which touch two clock leaves and two registers of the
-top), commit 508d6cd. They were not run again on run plf-eco-4.
+top), commit 508d6cd. The clock report was run again on run plf-eco-4's
+files and moved by at most 0.1 ps at SS (the western slices +19.4 and
++19.8 ps, the pruner +31.1 ps); the trial timing was not run again.
 
 Trial timing at 0.9615 ns, slow corner, functional mode, slacks in ps::
 

@@ -79,9 +79,9 @@ recorded run of each level and stepping.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,127 | `plf-route-7` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-3` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-4` |
 | SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 1.07% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-4`); stepping: 0.69% slice, 0.81% pruner, 1.07% top (`*-stepping2-*`) | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-3`; stepping 0.78% and 0.68%, `plf-stepping2-5`) | signoff `ir`; `make check-ir-plf` |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-4`; stepping 0.78% and 0.68%, `plf-stepping2-5`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
@@ -170,8 +170,8 @@ Closed:
   records of the cells changed and the SLVT share.
 - The project's own checks on the rebuilt top: flat timing on runs
   `plf-eco-4` and `plf-stepping2-5` (both corners, both modes, all
-  passing), SLVT on both, spread drop on the stepping; channels, spread
-  drop, the shift simulation, trial timing and the clock report on run
+  passing), SLVT and spread drop on both, channels, the shift simulation
+  and the clock report on run `plf-eco-4`, and trial timing on run
   `plf-eco-3`, which has the same wires and four cells of another flavour
   (runs `plf-eco-3`, `plf-eco-4`, `trial-0.9615-8`).
   Each check was seen to fail on a bad input (`tests/cases/`). The flat
