@@ -360,6 +360,28 @@ in front of the register tree, the slices' flip-flops were clocked 35 to
 repair at the clock tree stage inserted 2,443 buffers. With one delay
 buffer it inserted 812 (run plf-route-11).
 
+The balance on placement parasitics does not hold once the trunk is
+routed. Timed flat on the routed top, slices 0 and 1 were clocked 19 ps
+after the top's registers at SS and the pruner 31 ps after them, so the
+north request headers into the western slices kept the least hold at FF
+(+1.1 ps). The final ECO therefore gives the west branch, the two western
+leaves and the pruner's branch, leaf and three delay buffers the SL flavour
+(``flow/plf_eco/eco_swaps.txt``), which keeps every wire. The table gives
+the mean arrival at each partition's flip-flops against the top's
+registers (``make clock-report``), in ps.
+
+=========  =================  =================
+Group      SS, before/after   FF, before/after
+=========  =================  =================
+u_pruner   +31.1 / +12.1      +9.6 / +4.6
+u_slice0   +19.4 / +0.8       +16.7 / +10.5
+u_slice1   +19.8 / +1.1       +17.3 / +10.9
+u_slice2   +0.7 / +0.7        +0.9 / +1.0
+u_slice3   +1.7 / +1.7        +1.9 / +2.0
+=========  =================  =================
+
+Before is run plf-eco-4 and after is run plf-eco-5.
+
 The top's port registers stand in the channel along the whole top, under
 the ports they serve, while the register tree comes from the top region in
 the west, so the tree builder left them up to 90 ps from their mean (run
