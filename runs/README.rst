@@ -496,13 +496,47 @@ SRAM views are estimates.
      - 3,448
      - \-
 
+   * - `plf-route-12 <plf-route-12.rst>`_
+     - 10f656c
+     - plf-route-11 routed again from its clock tree database: the same DEF and netlist; its final ECO's hold round differs in 1 of 129 swaps
+     - as plf-route-11
+     - 0
+     - as plf-route-11
+     - 0
+     - 0
+     - 3,448
+     - \-
+
+   * - `plf-eco-5 <plf-eco-5.rst>`_
+     - 8a6479f
+     - final ECO with eight trunk buffers to SL (partitions' flops to the top's registers), SIGNOFF OPEN (ir 'tool:' rows), flat timing PASS (hold +1.8 ps)
+     - +19.5
+     - 0
+     - \- / +2.5
+     - 0
+     - 0
+     - 3,448
+     - \-
+
+   * - `plf-stepping2-6 <plf-stepping2-6.rst>`_
+     - 8a6479f
+     - ECO round at 0.9615 ns on plf-eco-5 (0 cells), SIGNOFF OPEN (ir 'tool:' rows); flat timing PASS (hold +1.8 ps)
+     - +0.2 (latch)
+     - 0
+     - \- / +2.5
+     - not routed again
+     - 0
+     - 3,448
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and
 `trial-0.9615-5 <trial-0.9615-5.rst>`_ (run plf-route-9) and
 `trial-0.9615-6 <trial-0.9615-6.rst>`_ (run plf-eco-1) and
 `trial-0.9615-7 <trial-0.9615-7.rst>`_ (run plf-eco-2) and
-`trial-0.9615-8 <trial-0.9615-8.rst>`_ (run plf-eco-3) (trial
+`trial-0.9615-8 <trial-0.9615-8.rst>`_ (run plf-eco-3) and
+`trial-0.9615-9 <trial-0.9615-9.rst>`_ (runs plf-eco-4 and plf-eco-5) (trial
 timing at 0.9615 ns, with the clock report in the last four and flat
 timing in -5 to -7, and the shift simulation and layout checks in -5 and -6). Those of run plf-route-7 and of the second
 stepping are in their own records.

@@ -10,8 +10,8 @@ plf-base,exceptions,6
 plf-base,hold_slack_ns,0.00246
 plf-base,max_delays_ns,11
 plf-base,period_ns,1
-plf-base,power_mw,206.551
-plf-base,setup_slack_ns,0.019492
+plf-base,power_mw,206.575
+plf-base,setup_slack_ns,0.019488
 plf-base,synth_cells,20127
 plf-base,timed_endpoints,18042
 plf-base,wire_length_um,333485
@@ -27,8 +27,8 @@ plf-stepping2,exceptions,6
 plf-stepping2,hold_slack_ns,0.00246
 plf-stepping2,max_delays_ns,10.9615
 plf-stepping2,period_ns,0.9615
-plf-stepping2,power_mw,212.006
-plf-stepping2,setup_slack_ns,0.000242
+plf-stepping2,power_mw,212.031
+plf-stepping2,setup_slack_ns,0.000238
 plf-stepping2,synth_cells,20127
 plf-stepping2,timed_endpoints,18042
 plf-stepping2,wire_length_um,333485

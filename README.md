@@ -12,7 +12,7 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-11` (its final ECO, run `plf-eco-4`, moved no cell), made by `make
+The picture is the routed top of run `plf-route-11` (its final ECO, run `plf-eco-5`, changed only cell flavours), made by `make
 picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
@@ -31,13 +31,13 @@ Base revision, 1.0 GHz:
   its clock leaf repeaters swapped to the L flavour and a hold round that
   takes every endpoint to 10 ps at the fast corner, hold +10.1 ps).
 - `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  OPEN on `ir` alone (run `plf-eco-4`, `runs/plf-eco-4.rst`, the final ECO
-  of run `plf-route-11`, flow of commit 508d6cd), on its two 'tool:' rows:
+  OPEN on `ir` alone (run `plf-eco-5`, `runs/plf-eco-5.rst`, the final ECO
+  of run `plf-route-11`, flow of commit 8a6479f), on its two 'tool:' rows:
   sign-off's drop analysis puts each partition pin shape's current on one
   node and reads 4.99% (VDD) and 7.85% (VSS) against 2.5%; the project's
   own check with the partitions' current spread along their pins reads
   0.75% and 0.66% and stands in. Every other check passes: setup +19.5 ps
-  at a scan lockup latch, hold +2.5 ps, port skew 34.9, 29.8 and 29.5 ps
+  at a scan lockup latch, hold +2.5 ps, port skew 35.1, 29.9 and 29.5 ps
   (SS, TT, FF) against 50 ps.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
@@ -52,25 +52,26 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
   the flat timing across the levels had failed. Setup +16.6 ps, hold
   +10.1 ps, port skew 35.5 ps against 48.08 ps.
 - `plf`: SIGNOFF OPEN on `ir` alone, on its own two 'tool:' rows (run
-  `plf-stepping2-5` on the base of run `plf-eco-4` and the slice views of
+  `plf-stepping2-6` on the base of run `plf-eco-5` and the slice views of
   run `plf_slice-stepping2-4`), no cell changed. Setup +0.2 ps at the scan
-  lockup latch, hold +2.5 ps, port skew 34.9 ps (SS) against 48.08 ps.
-  The project's flat timing across the levels passes (hold +1.1 ps at
+  lockup latch, hold +2.5 ps, port skew 35.1 ps (SS) against 48.08 ps.
+  The project's flat timing across the levels passes (hold +1.8 ps at
   FF).
 
 So the partitions are signed off in both revisions, and the top is open in
 both on the `ir` rows alone, whose reason is the analysis's model of a
 hardened partition's supply pins. The base of run `plf-eco-4` is tagged
 `base-1.0ghz-2` as the rollback point, with that row open; `base-1.0ghz`
-marks the earlier base of run `plf-eco-1`. `runs/signoff.csv` holds the last
+marks the earlier base of run `plf-eco-1`. Run `plf-eco-5` differs from
+`base-1.0ghz-2` only in the flavour of cells of its final ECO. `runs/signoff.csv` holds the last
 recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +19.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +2.5 ps (FF); flat: setup +25.1 ps, hold +1.1 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-4` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top +0.2 ps (the lockup latch); flat: setup +5.8 ps, hold +1.1 ps; hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-5` |
-| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 34.9, 29.8 and 29.5 ps (SS, TT, FF) | `plf-eco-4`, `plf-stepping2-5` |
-| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 0 | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-5` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +52.2 ps, slice +24.6 ps, top +19.5 ps; hold: pruner +2.3 ps, slice +10.1 ps, top +2.5 ps (FF); flat: setup +25.1 ps, hold +1.8 ps | `plf_pruner-route-2`, `plf_slice-eco-4`, `plf-eco-5` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +23.5 ps, slice +16.6 ps, top +0.2 ps (the lockup latch); flat: setup +5.8 ps, hold +1.8 ps; hold as in the base | `plf_pruner-stepping2-1`, `plf_slice-stepping2-4`, `plf-stepping2-6` |
+| Port skew, top | 5% of the period (50 ps, 48.08 ps) | 35.1, 29.9 and 29.5 ps (SS, TT, FF) | `plf-eco-5`, `plf-stepping2-6` |
+| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 0 | `plf_slice-stepping2-4`, `plf_pruner-stepping2-1`, `plf-stepping2-6` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
@@ -79,13 +80,13 @@ recorded run of each level and stepping.
 | Pruner cells (synthesis) | about 21,000 | 21,133 | `plf_pruner-route-2` |
 | Top cells of its own (synthesis) | about 12,000 | 20,127 | `plf-route-7` |
 | Utilization, slice and pruner | 54% and 48% | 51.4% and 31.1% | own check on the final databases (`plf_slice-route-3`, `plf_pruner-route-2`) |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-4` |
-| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 1.07% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-4`); stepping: 0.69% slice, 0.81% pruner, 1.07% top (`*-stepping2-*`) | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-4`; stepping 0.78% and 0.68%, `plf-stepping2-5`) | signoff `ir`; `make check-ir-plf` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-5` |
+| SLVT share | at most 28% (24% in the base) | base: 0.69% slice, 0.81% pruner, 1.11% top (`plf_slice-eco-4`, `plf_pruner-route-2`, `plf-eco-5`); stepping: 0.69% slice, 0.81% pruner, 1.11% top (`*-stepping2-*`) | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 4.99% VDD and 7.85% VSS by sign-off, whose model puts each partition pin shape's current on one node, and 0.75% and 0.66% by the own check (`plf-eco-5`; stepping 0.78% and 0.68%, `plf-stepping2-6`) | signoff `ir`; `make check-ir-plf` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | `plf-route-4` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20 (default draw) | signoff `mutants` |
-| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 4 (-8.9 ps), one in each slice, the slice's own failing path; none in the top's own logic (+5.8 ps) or across a partition's edge | `trial-0.9615-8` (`plf-eco-3`) |
+| Trial timing of the base at 0.9615 ns | count failing endpoints | alone: slice 1 (-13.9 ps), pruner 0; flat: 4 (-8.9 ps), one in each slice, the slice's own failing path; none in the top's own logic (+5.8 ps) or across a partition's edge | `trial-0.9615-9` (`plf-eco-4`, `plf-eco-5`) |
 
 Timing rests on the kit's typical-only SRAM views, so every slack, power and
 drop figure is an estimate. The figures come from the runs named in the
@@ -153,14 +154,25 @@ Closed:
   `plf-route-11`): every lockup latch beside its lockup leaf (no clock pin
   over 60 ps), no router marker, hold met at every corner, and every
   sign-off check passing but `ir` ('tool:' rows), in the base (run
-  `plf-eco-4`) and in the second stepping (run `plf-stepping2-5`).
+  `plf-eco-5`) and in the second stepping (run `plf-stepping2-6`).
 - The top's clock tree holds its register tree behind a delay buffer, so
   that the slices are no longer clocked 35 to 45 ps after the top's
   registers (run `plf-route-11`). The flow's hold repair at the clock tree
   stage inserted 812 buffers instead of 2,443, the cell area fell from
   3,530 to 3,448 um2, and the top's worst setup rose from 0.0 ps (a
   borrowing latch) to +19.5 ps.
-- The top's port skew: 34.9, 29.8 and 29.5 ps (SS, TT, FF), inside the
+- The routed partitions' clocks meet the top's registers: the final ECO
+  gives eight trunk buffers (the west branch, the western slices' leaves,
+  and the pruner's branch, leaf and delay buffers) the SL flavour, with no
+  new wire (run `plf-eco-5`). Timed flat at SS, slices 0 and 1 moved from
+  19 ps after the top's registers to 1 ps, and the pruner from 31 to
+  12 ps (FF: 17 to 11 ps, and 10 to 5 ps). The flat hold at FF into the
+  western slices' request headers rose from +1.1 to +5.9 ps, and the
+  hold round of the final ECO swapped 97 cells instead of 129.
+- A detailed route repeats exactly: run `plf-route-12` routed the top again
+  from run `plf-route-11`'s clock tree database on 12 threads, with the same
+  violation count in every pass and the same final DEF and netlist.
+- The top's port skew: 35.1, 29.9 and 29.5 ps (SS, TT, FF), inside the
   second stepping's 48.08 ps, with the clock tree repair balancing the port
   registers against all registers' mean and one swap of the final ECO's
   port skew round (`eco/port_skew.tcl`).
@@ -169,11 +181,10 @@ Closed:
   routing layer), goals (period, at most 4% of cells changed) and per-round
   records of the cells changed and the SLVT share.
 - The project's own checks on the rebuilt top: flat timing on runs
-  `plf-eco-4` and `plf-stepping2-5` (both corners, both modes, all
-  passing), SLVT and spread drop on both, channels, the shift simulation
-  and the clock report on run `plf-eco-4`, and trial timing on run
-  `plf-eco-3`, which has the same wires and four cells of another flavour
-  (runs `plf-eco-3`, `plf-eco-4`, `trial-0.9615-8`).
+  `plf-eco-5` and `plf-stepping2-6` (both corners, both modes, all
+  passing), SLVT and spread drop on both, and channels, the shift
+  simulation, the clock report and trial timing on run `plf-eco-5` (runs
+  `plf-eco-5`, `plf-stepping2-6`, `trial-0.9615-9`).
   Each check was seen to fail on a bad input (`tests/cases/`). The flat
   check counts the top's port budgets as sign-off does, from the mean of
   the top's own registers: it leaves the partitions' registers out of the
@@ -201,10 +212,11 @@ Open, each with its reason (`signoff/pending` has the rows):
   the same static analysis (OpenROAD psm, sign-off's resistances, bump map
   and powers) with each partition's supply pins cut into 1.8 um pieces. With
   the pins whole it gives sign-off's figures (4.99% and 7.84%); with them
-  cut it reads 0.75% and 0.66% (0.78% and 0.68% in the stepping, run
-  `plf-stepping2-4`). It stands
-  in for sign-off's `ir` at the top, whose rows give the reason as 'tool:'.
-  A run of `ir` alone with signoff 1.6d gave the same figures again.
+  cut it reads 0.75% and 0.66% (0.78% and 0.68% in the stepping, runs
+  `plf-eco-5` and `plf-stepping2-6`). It stands in for sign-off's `ir`
+  at the top, whose rows give the reason as 'tool:'.
+  Runs of `ir` alone with signoff 1.6d gave the same figures again, the
+  last on the layouts of runs `plf-eco-4` and `plf-stepping2-5`.
 - The flat-timing gains of the second stepping are fixed figures: the
   gain round (`eco/flat_gain.tcl`) raises the two slice clock gate enables
   that the flat timing of run `plf-stepping2-2` failed (-19.2 ps at
@@ -222,32 +234,32 @@ Open, each with its reason (`signoff/pending` has the rows):
   are larger than the present check asks. A change that moves another path
   across a partition's edge needs the flat timing again and, if it fails,
   a new line in the gains file.
-- Hold at the top is thin: +2.5 ps at FF in sign-off in both revisions,
-  and +1.1 ps in the flat timing, at a north request header input into
-  `u_slice1` (the slice's view reads such paths 5 to 10 ps better than
-  the flat timing). The final ECO's hold round works in the flow mode,
-  whose inputs arrive 10 ps early, and leaves 17 endpoints under zero
-  there, down to -7.1 ps.
-- The clock balance holds on placement parasitics, not after routing: the
-  slices 0 and 1 are still clocked about 19 ps after the top's registers at
-  SS, and the pruner, whose three delay buffers were set before routing,
-  31 ps after them (run `trial-0.9615-8`; before the change the slices
-  were 35 to 45 ps and the pruner 23 ps after). A path from a slice into
-  the top lost hold margin with the change, and two such paths needed the
-  final ECO's listed swaps (run `plf-eco-4`).
+- Hold at the top is thin: +2.5 ps at FF in sign-off in both revisions
+  (`u_liveness.count[109]` to `u_liveness.timeout_flag[6]`), and +1.8 ps
+  in the flat timing, from `u_slice2` into `u_spine.drain_peer_capture[17]`
+  (slice 2's view reads such paths 5 to 10 ps better than the flat
+  timing). Both are after the specification's 8 ps of hold uncertainty.
+  The final ECO's hold round works in the flow mode, whose inputs arrive
+  10 ps early, and leaves 17 endpoints under zero there, down to -7.1 ps.
+- The clock tree repair balances the partitions on placement parasitics,
+  and the routed balance rests on the final ECO's listed trunk swaps,
+  which were chosen for this layout. Slices 0 and 1 are still 11 ps
+  after the top's registers at FF, and the pruner 12 ps at SS (run
+  `plf-eco-5`). A new layout needs the swaps chosen again, or a balance
+  on global-route parasitics in the clock tree repair.
 - The top's scripts order lists of database objects by name since commit
-  0a23492 (`flow/plf/object_order.tcl`), and three builds gave the same
-  database through the clock tree. Run `plf-route-11` was built once, in a
-  scratch checkout on 12 threads, and its databases taken into the build
-  folder, where the stage stamps keep them. A second detailed route of the
-  earlier layout was stopped in its fourth pass when the two routers
-  together came near the machine's memory (about 35 GB each at peak), so
-  the repeat of a detailed route is not shown.
+  0a23492 (`flow/plf/object_order.tcl`), three builds gave the same
+  database through the clock tree, and run `plf-route-12` gave the same
+  routed layout as run `plf-route-11`.
 - Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
   `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) still order some
   lists of database objects by their handles' text, where the order decides
-  only between equal choices; they are left until the partitions are
-  rebuilt, since a change to them remakes the partitions.
+  only between equal choices. This shows in the final ECO's hold round:
+  run `plf-route-12`'s round differed from run `plf-eco-4`'s in one of 129
+  swaps, with the same worst slacks, so `make final-eco-plf` may not remake
+  run `plf-eco-5` cell for cell. They are left until the partitions are
+  rebuilt, since a change to them remakes the partitions and, through their
+  views, the top.
 - Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`),
   pruner 31.1% against 48%. The pruner's 48% strip did not route, with the
   present crossbar or with a narrower one (runs `plf_pruner-route-1` and
