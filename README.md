@@ -60,11 +60,11 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 
 So the partitions are signed off in both revisions, and the top is open in
 both on the `ir` rows alone, whose reason is the analysis's model of a
-hardened partition's supply pins. The base of run `plf-eco-4` is tagged
-`base-1.0ghz-2` as the rollback point, with that row open; `base-1.0ghz`
-marks the earlier base of run `plf-eco-1`. Run `plf-eco-5` differs from
-`base-1.0ghz-2` only in the flavour of cells of its final ECO. `runs/signoff.csv` holds the last
-recorded run of each level and stepping.
+hardened partition's supply pins. The base of run `plf-eco-5` is tagged
+`base-1.0ghz-3` as the rollback point, with that row open. `base-1.0ghz-2`
+marks run `plf-eco-4`, which differs from it only in the flavour of cells
+of the final ECO, and `base-1.0ghz` the earlier base of run `plf-eco-1`.
+`runs/signoff.csv` holds the last recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -194,8 +194,9 @@ Closed:
   45 ps later) has that much more setup time and that much less hold time
   than the earlier count from every register's mean gave it.
 - RTL freeze.
-- The base of run `plf-eco-4` is tagged `base-1.0ghz-2` as the rollback
-  point, with the top's `ir` rows open. The older tag `base-1.0ghz`
+- The base of run `plf-eco-5` is tagged `base-1.0ghz-3` as the rollback
+  point, with the top's `ir` rows open (`base-1.0ghz-2` marks run
+  `plf-eco-4`). The older tag `base-1.0ghz`
   (commit 82ba5db) marks the layout of run `plf-eco-1`, which the flow of
   that commit does not remake exactly.
 
