@@ -529,6 +529,17 @@ SRAM views are estimates.
      - 3,448
      - \-
 
+   * - `plf_slice-route-4 <plf_slice-route-4.rst>`_
+     - 0156b52 with a smaller outline (trial, not adopted)
+     - routed and final report; views and sign-off not run
+     - +17.2
+     - 0
+     - +24.5 / +9.8
+     - 0
+     - 0
+     - 3,724
+     - 53.1%
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and
