@@ -531,7 +531,7 @@ SRAM views are estimates.
 
    * - `plf_slice-route-4 <plf_slice-route-4.rst>`_
      - 0156b52 with a smaller outline (trial, not adopted)
-     - routed and final report; views and sign-off not run
+     - GDS and views; SIGNOFF FAIL on clock slew (65.3 ps on 8 pins) and the recorded areas
      - +17.2
      - 0
      - +24.5 / +9.8

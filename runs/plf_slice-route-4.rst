@@ -36,8 +36,33 @@ and the utilization check passes on the routed database. Detailed routing took 2
 more, in its last passes. The markers after each pass were 13496, 3455,
 2665, 253, 44, 14, 14 and 0.
 
-Not run: the slice's final ECO, views and sign-off on this build (the views
-stage was still running when this record was written), and a top on its
-views. The slice die would be 2.16 um lower, and the top's outline
-580.6 x 138.7 um (4.2:1). The committed floorplan is unchanged, since
-the new outline remakes the slice and, through its views, the top.
+Sign-off
+--------
+
+After this record was first written, the views stage ended, and
+``signoff run signoff/plf_slice.toml -j 12`` ran on the trial's build, into
+a folder of its own and without ``--record``::
+
+  FAIL  clocks       8 of 10 items passed, 158 s
+          fail slew/func/TT: 65.329 ps (at most 60), u_north.pg_rsp_hdr[21]$_DFF_P_/CLK; 8 of 4713 pins over
+          fail slew/shift/TT: 65.329 ps (at most 60), u_north.pg_rsp_hdr[21]$_DFF_P_/CLK; 8 of 4713 pins over
+  FAIL  record       14 of 17 items passed, 0 s
+          fail core_area_um2: 8734, recorded as 9032.6 (within 181)
+          fail die_area_um2: 9325.4, recorded as 9628.6 (within 193)
+          fail wire_length_um: 1.8498e+05, recorded as 1.7939e+05 (within 3.59e+03)
+  SIGNOFF FAIL plf_slice-base (not signed off): 25 passed; failed: clocks, record
+
+Every other check passed: setup +17.2 ps, hold +10.0 ps, power 30.9 mW,
+DRC, LVS and drop. The ``record`` misses are the new outline against the
+recorded figures of run plf_slice-eco-4, and go with adopting it. The
+clock slew miss is new: eight of the north response header registers
+see 65.3 ps of clock slew at TT, against 60 ps, where run
+plf_slice-route-3's worst was 43.0 ps. Their leaf and its wires were not
+examined, so the cause is not known yet. It has to be found and mended
+(for example by the leaf repeaters' reach) before this outline is
+adopted.
+
+Not run: a top on this build's views. The slice die would be 2.16 um
+lower, and the top's outline 580.6 x 138.7 um (4.2:1). The committed
+floorplan is unchanged, since the new outline remakes the slice and,
+through its views, the top.

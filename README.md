@@ -264,8 +264,10 @@ Open, each with its reason (`signoff/pending` has the rows):
 - Utilization misses: slice 51.4% against 54% (run `plf_slice-route-3`),
   pruner 31.1% against 48%. A trial of the slice on a core 2.16 um lower
   (die 140.4 x 66.42 um) routed clean at 53.1%, within the target, with
-  setup +17.2 ps at the flow's final report (run `plf_slice-route-4`, not
-  adopted: its views, sign-off and a top on them were not run). The pruner's 48% strip did not route, with the
+  setup +17.2 ps at the flow's final report (run `plf_slice-route-4`).
+  Its sign-off failed the clock slew limit on 8 registers (65.3 ps against
+  60 ps at TT) and, as expected with a new outline, the recorded areas.
+  It is not adopted, and no top was built on it. The pruner's 48% strip did not route, with the
   present crossbar or with a narrower one (runs `plf_pruner-route-1` and
   `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96 entries
