@@ -57,10 +57,17 @@ DRC, LVS and drop. The ``record`` misses are the new outline against the
 recorded figures of run plf_slice-eco-4, and go with adopting it. The
 clock slew miss is new: eight of the north response header registers
 see 65.3 ps of clock slew at TT, against 60 ps, where run
-plf_slice-route-3's worst was 43.0 ps. Their leaf and its wires were not
-examined, so the cause is not known yet. It has to be found and mended
-(for example by the leaf repeaters' reach) before this outline is
-adopted.
+plf_slice-route-3's worst was 43.0 ps. A query of the final database
+gave their leaf net ``clknet_3_3_0_u_north.out_clk``, behind the north
+response clock gate: its buffer (BUFx12, with the tree builder's INVx6
+dummy load beside it) stands at (101.9, 44.3) um, while its eight
+registers stand together at about (80, 61) um near the north edge. At
+about 39 um that is inside the leaf repeaters' 60 um reach, so no
+repeater was added. Why the buffer stands so far from its cluster on
+this core (placement beside the macros at the north edge is the first
+guess) was not looked into, nor were the net's wires. The leaf has to be
+mended (a shorter reach, or the buffer moved to its cluster) before this
+outline is adopted.
 
 Not run: a top on this build's views. The slice die would be 2.16 um
 lower, and the top's outline 580.6 x 138.7 um (4.2:1). The committed
