@@ -84,7 +84,9 @@ module plf_pruner_config
 
   // Stage the low half of a group word
   always_ff @(posedge clk) begin
-    if (access_valid_q & low_write)
+    if (!rst_n)
+      low_half_q <= '0;
+    else if (access_valid_q & low_write)
       low_half_q <= access_data_q;
   end
 

@@ -137,6 +137,7 @@ module plf_slice_table #(
 
   // Per-entry state
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] unpoisoned;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic allocate;
@@ -154,6 +155,7 @@ module plf_slice_table #(
     assign finish = result_valid && result_index == 7'(i);
     assign poison = finish && result_poison;
     assign unpoison = unpoison_valid && unpoison_index == 7'(i) && entry_poisoned[i];
+    assign unpoisoned[i] = unpoison;
 
     // Doom a live entry of the fenced peer unless it is freed in this cycle
     assign match[i] = entry_peer[i] == doom_peer;
@@ -228,7 +230,8 @@ module plf_slice_table #(
   logic [7:0] valid_next;
 
   assign poison_set = result_valid && result_poison;
-  assign poison_clear = unpoison_valid && entry_poisoned[unpoison_index];
+  // An entry number that names no entry of the table frees nothing
+  assign poison_clear = |unpoisoned;
   assign released = retire_issue || response_issue;
   assign valid_next = valid_count + 8'(alloc_fire) + 8'(poison_set) - 8'(released) - 8'(poison_clear);
 

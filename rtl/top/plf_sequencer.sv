@@ -60,6 +60,8 @@ module plf_sequencer
   logic                          death_exec;
   logic                          revive_exec;
   logic                          revive_pass;
+  logic                          revive_fenced;
+  logic                          fence_meets_revive;
   logic [PEERS-1:0]              revive_clear;
   logic [PEER_W-1:0]             death_peer;
   logic [EPOCH_W-1:0]            death_epoch;
@@ -116,6 +118,19 @@ module plf_sequencer
       revive_peer <= '0;
     end else if (revive_valid) begin
       revive_peer <= revive_peer_in;
+    end
+  end
+
+  // A fence of the waiting revive's peer, written after the revive request,
+  // refuses the revive, in every cycle up to and including the one in which
+  // the revive is decided. A fence of a dead peer is dropped from the pending
+  // deaths, so it is kept here: a flag up to the grant cycle, and the fence
+  // itself in the execute cycle.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n || revive_valid) begin
+      revive_fenced <= 1'b0;
+    end else if (revive_pending && fence_valid && fence_peer == revive_peer) begin
+      revive_fenced <= 1'b1;
     end
   end
 
@@ -199,7 +214,9 @@ module plf_sequencer
   assign death_onehot = grant_q[PEERS-1:0];
   assign death_exec = |death_onehot;
   assign revive_exec = grant_q[PEERS];
-  assign revive_pass = revive_exec & revive_dead_q & ~revive_undrained_q & revive_quiet_q & ~revive_hit_q;
+  assign fence_meets_revive = fence_valid & (fence_peer == exec_revive_peer);
+  assign revive_pass = revive_exec & revive_dead_q & ~revive_undrained_q & revive_quiet_q & ~revive_hit_q
+                     & ~revive_fenced & ~fence_meets_revive;
 
   always_comb begin
     revive_clear = '0;
