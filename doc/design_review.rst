@@ -12,9 +12,9 @@ A second review of the plan, made in the same way, found six more cases
 fixed in the interface specification, which holds over the plan on these
 points.
 
-None of the covering tests or runs in the last column has been run yet. They
-are all planned, and a row's entry will name the run that covers it once that
-run passes. Bench runs are runs of the self-checking top-level testbench.
+Bench runs are runs of the self-checking top-level testbench. A model variant
+is one of the protocol model check, with one rule of the design removed.
+Layout runs are those of the table of runs.
 
 First review
 ------------
@@ -27,7 +27,7 @@ First review
      - Severity
      - Failing case
      - Fix
-     - Covering test or run (planned)
+     - Covering test or run
    * - DR-1
      - serious
      - Port 0 sends a lookup to a far bank and, a cycle later, one to a near
@@ -40,8 +40,8 @@ First review
        of register stages on every port-to-bank and bank-to-port path, so
        results return in order at a fixed latency.
      - Bench run pruner_lookups (each port alternating far and near banks,
-       and all four ports on one bank). Timing report of the pruner with no
-       path from one port's valid to another port's ready.
+       and all four ports on one bank). The timing report of the pruner with
+       no path from one port's valid to another port's ready is not run.
    * - DR-2
      - serious
      - A load to peer 9 is in CHK in the cycle that the fence of peer 9 is
@@ -52,8 +52,9 @@ First review
      - CHK and the pruner's prune stage take an update word that fences the
        peer in the same cycle as already written.
      - Bench run fence_races (a fence at eight phases around back-to-back
-       loads to one peer). Pipeline model with this rule removed, which must
-       give a counterexample.
+       loads to one peer, ``fence_in_chk``). Pipeline model variant 3 (no
+       bypass in CHK and no re-check in ALLOC) gives a counterexample. The
+       pruner's prune stage in the cycle of the fence is not run.
    * - DR-3
      - serious
      - With peers 3 and 35 dead, their refresh words carry ``dead`` = 1 and
@@ -86,8 +87,10 @@ First review
        response is stale if its entry is doomed or an update word of the same
        cycle fences its peer.
      - Bench runs fence_races (back-to-back responses with the fence of their
-       peer at ten phases, one answer required for every load) and responses
-       (stale and duplicate responses).
+       peer at ten phases, one answer required for every load,
+       ``fence_dooms_entry``) and responses (stale and duplicate responses).
+       Pipeline model variant 5 (no free mask in the doom compare) gives a
+       counterexample.
    * - DR-6
      - serious
      - Reduction 5 expects peers 1, 2 and 3. Peer 2 is fenced, and peer 3
@@ -110,7 +113,8 @@ First review
        uncorrectable the entry is held as poisoned, nothing is sent and the
        interrupt is raised.
      - Bench run retire_ecc (double errors injected into each word and into
-       both, on the response path and on the retire path).
+       both, on the response path and on the retire path). The message model
+       runs both words uncorrectable on both paths, with no error.
    * - DR-8
      - serious
      - After a fabric reset alone, a new load to peer 9 takes entry 0 with
@@ -122,9 +126,11 @@ First review
        dropped and loads and atomics held off for it, and a revive is refused
        until it has passed since the peer's death.
      - Bench runs resets_fabric (old responses inside the hold-off, a new
-       entry after it) and liveness (revives around the quiet time, epochs
-       wrapped by sixteen fences). Message model, whose reset_no_holdoff and
-       revive_before_quiet variants must give counterexamples.
+       entry after it, ``reset_old_response``) and liveness (revives around
+       the quiet time, epochs wrapped by sixteen fences,
+       ``revive_epoch_wrap``). Message model variants 1 (no hold-off after a
+       fabric reset) and 2 (no quiet time before a revive) give
+       counterexamples.
    * - DR-9
      - serious
      - The slice's three macros in one column need 42.0 + 33.6 + 33.6 =
@@ -133,9 +139,10 @@ First review
        facing at least 5 um of cells. The slice core is at least 50 um tall
        and the outline about 580 x 95 um, which the plan has since
        re-derived from the mean cell area of the first synthesis.
-     - Partition floorplan run of ``plf_slice`` with ``signoff run --early``
-       on it, and the floorplan check ``scripts/check_floorplan.tcl``
-       (keep-outs, macro orientation).
+     - Layout runs plf_slice-place-1 to plf_slice-route-3, the last with
+       SIGNOFF PASS. CI runs ``signoff run --early`` and the floorplan check
+       ``scripts/check_floorplan.tcl`` (keep-outs, macro orientation) on the
+       placed slice.
    * - DR-10
      - serious
      - Cores sized at synthesis for 54% and 48% end at 62 to 69% in the slice
@@ -143,8 +150,10 @@ First review
        growth through clock tree and repair are added.
      - Each core is sized from the scan netlist plus the growth measured on
        the first routed run, and the outline is re-derived at RTL freeze.
-     - Utilization check of ``scripts/check_floorplan.tcl`` on the first
-       routed database of each partition.
+     - Utilization check of ``scripts/check_floorplan.tcl`` on the routed
+       partitions. It fails on the final databases, with 51.4% in the slice
+       (run plf_slice-route-3) and 31.1% in the pruner (run
+       plf_pruner-route-2) against 54% and 48%.
    * - DR-11
      - serious
      - The SRAMs alone draw 66 mW. With the top fed at single points on M9,
@@ -152,7 +161,12 @@ First review
        whole 3% budget.
      - The budget is split as 0.5% within each partition and 2.5% for the
        top, and the top is fed along its M9 straps under each bump pad.
-     - Sign-off ``ir`` check at each level, with 3 mW for each SRAM.
+     - Sign-off ``ir`` check at each level, with 3 mW for each SRAM. It
+       passes in the slice (run plf_slice-eco-4) and the pruner (run
+       plf_pruner-route-2). At the top (run plf-eco-5) it is open, because
+       its analysis puts the current of each supply pin shape of a hardened
+       partition on one node, and the project's spread-drop check (``make
+       check-ir-plf``) stands in for it.
    * - DR-12
      - serious
      - A Vt swap gains about 15% of a cell delay, so a path at zero slack
@@ -163,7 +177,8 @@ First review
        SDC), keeps SLVT at or below 24%, and is timed at 0.9615 ns before
        freeze.
      - Trial timing of the routed base at 0.9615 ns, with the failing
-       endpoints of each level counted and recorded in ``runs/``.
+       endpoints of each level counted, runs trial-0.9615-1 to
+       trial-0.9615-9.
    * - DR-13
      - minor
      - A region-map write takes the single-port SRAM in the cycle that a
@@ -188,7 +203,7 @@ Second review
      - Severity
      - Failing case
      - Fix in the interface specification
-     - Covering test or run (planned)
+     - Covering test or run
    * - DR-14
      - serious
      - A store to a dead peer, or to a region that the map refuses, is
@@ -220,8 +235,11 @@ Second review
        ALLOC. ALLOC allocates the entry as doomed and does not forward the
        request when the peer is dead, is fenced in that cycle, or has changed
        its epoch since CHK.
-     - Bench run fence_races (a load held in ALLOC by a full table across a
-       fence and a revive of its peer). Pipeline model.
+     - Bench runs fence_races (a load held in ALLOC by a full table across a
+       fence and a revive of its peer, ``fence_during_alloc_stall`` and
+       ``refence_during_retire``) and liveness (``alloc_epoch_wrap``).
+       Pipeline model variants 2 (no re-check in ALLOC) and 7 (no fence flag
+       in ALLOC) give counterexamples.
    * - DR-17
      - serious
      - A fabric reset sets the quiet-time register to 0, so the hold-off

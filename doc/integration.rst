@@ -1,14 +1,22 @@
 Nasturtium-PLF integration notes
 ================================
 
-Nasturtium-PLF is a hard block of about 585 x 110 um that sits between the
+Nasturtium-PLF is a hard block of 580.6 x 140.9 um that sits between the
 port-group row on its north side and the crossbar on its south side. It is
 delivered in two revisions with the same pins, outline and floorplan: the
 base revision at 1.0 GHz and the ECO revision at 1.04 GHz. The ports,
 header formats and registers are given in the interface specification, and
-the floorplan and budgets in the implementation plan. Neither revision has
-been built or signed off yet, so the outline, pin positions and views below
-are planned.
+the floorplan and budgets in the implementation plan.
+
+Both revisions have been built to GDS at every level, and the outline and
+pins below are those of the built layout. The slice and the pruner pass
+sign-off in both revisions. The top passes every sign-off check except the
+static IR drop rows, in both revisions. Their cause is the drop analysis,
+which puts the current of each supply pin shape of a hardened partition on
+one node.
+
+The layout of every level is being made again after an RTL change, on the
+same floorplan and pins.
 
 Edges and pins
 --------------
@@ -33,13 +41,14 @@ west      ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``  40% of 10 ns
 west      ``ref_clk``, ``ref_rst_n``, ``rst_n``                  asynchronous
 ========  =====================================================  ================
 
-Signal pins are on M5 on the north and south edges and on M4 on the west
-edge. The lookup and arrival pins of group 0 sit at the east end
-of slice 0's span, where the pruner begins. The block routes up to M7 and
-uses M7 to M9 for its supply, and it is fed from bump positions on M9. Its
-M8 and M9 straps are 2.0 um wide, every 6 um for each net, VDD and VSS
-alternating every 3 um; M8 and M9 carry no signal, and the bump map is
-``signoff/plf_bumps.toml`` (16 um pads at a pitch of 43.2 um).
+The crossbar pins (``xb<g>_*``), ``link_up``, ``hb<g>_*`` and ``clk`` are on
+M7, the other north and south pins on M5, and the west pins on M4. The
+lookup and arrival pins of group 0 sit at the east end of slice 0's span,
+where the pruner begins. The block routes up to M7 and uses M7 to M9 for its
+supply, and it is fed from bump positions on M9. Its M8 and M9 straps are
+2.0 um wide, every 6 um for each net, VDD and VSS alternating every 3 um; M8
+and M9 carry no signal, and the bump map is ``signoff/plf_bumps.toml`` (16 um
+pads at a pitch of 43.2 um).
 
 Clocks and resets
 -----------------
@@ -64,9 +73,9 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Inside the block the reset is synchronous, so ``clk`` must
 run while ``rst_n`` is low. No port accepts a transfer while its domain is
 in reset. After a fabric reset the block clears its region maps and group
-banks, one word per cycle for 256 cycles, and keeps its ports closed
-meanwhile. You can reset either domain alone. A reference reset only
-stops the tick, so no peer can time out while it lasts.
+banks, one word per cycle for 256 cycles, and keeps its request, lookup and
+arrival ports closed meanwhile. You can reset either domain alone. A
+reference reset only stops the tick, so no peer can time out while it lasts.
 
 Note that ``ahb_hreadyout`` stays low while ``rst_n`` is asserted, whereas
 the AHB-Lite convention has a slave drive it high in reset. The management
@@ -126,27 +135,37 @@ After a fabric reset, program the block in this order:
    their heartbeats arrive.
 
 Region maps go first because every request accepted after the hold-off uses
-them. Monitoring goes last because a monitored peer whose home link is down,
-or whose heartbeats have not started, is fenced as soon as it is enabled.
+them. Monitoring goes last because a monitored peer whose home link is down
+is fenced as soon as it is enabled, and one whose heartbeats have not started
+``TIMEOUT`` ticks later.
 After a reference reset alone nothing needs to be written again.
 
 Hand-off views
 --------------
 
-The Makefile will build every view from a clean checkout with ``make``, for
-each revision. Its target names will be set with the flow, and this list is
-planned.
+You build the views of the base revision with ``make views-plf``, into
+``build/plf/views``, and those of the ECO revision with ``make
+views-stepping2-plf``, into ``build/plf/views-stepping2``. Each target
+writes these files:
 
-==========  =====================================================================
-View        Contents
-==========  =====================================================================
-GDS         Layout of the top with its five partitions and 22 macros
-LEF         Abstract with outline, pins, routing blockages to M7 and supply on M9
-Liberty     Timing model of the block, one file each for the slow and fast corners
-Netlist     Gate-level Verilog of the top and of each partition
-SPEF        Parasitics of each level, one file for each corner
-SDC         Constraints of the top in functional and scan shift modes
-==========  =====================================================================
+=====================================================  =========================================================
+File                                                   Contents
+=====================================================  =========================================================
+``plf.gds``                                            Layout of the top with its five partitions and 22 macros
+``plf.lef``                                            Abstract with outline, pins, routing blockages to M7 and
+                                                       supply on M9
+``plf_slow.lib``, ``plf_typ.lib``, ``plf_fast.lib``    Timing model of the block, one file for each corner
+``plf.v``                                              Gate-level netlist of the top, with the partitions as
+                                                       instances
+``plf.spef``                                           Parasitics of the top's own nets
+``plf_func.sdc``, ``plf_shift.sdc``                    Constraints of the top in functional and scan shift modes
+=====================================================  =========================================================
+
+The partitions' views (``LEVEL.lef``, ``LEVEL.gds``, ``LEVEL.v``,
+``LEVEL.spef`` and a Liberty file for each corner) come from ``make
+views-plf_slice`` and ``make views-plf_pruner`` into ``build/LEVEL/views``,
+and for the ECO revision from ``make stepping2-plf_slice`` and ``make
+stepping2-plf_pruner`` into ``build/LEVEL/views-stepping2``.
 
 The SRAM macros are the kit's ``fakeram7`` and ``fakeregfile`` models, whose
 Liberty views have only a typical corner. Every timing and power figure that

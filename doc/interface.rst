@@ -31,9 +31,10 @@ transfer holds its ``ready`` (``ahb_hreadyout`` for AHB-Lite) low while its
 domain is in reset, so no transfer is accepted then. ``ahb_hreadyout`` falls
 in the cycle in which ``rst_n`` falls. The partitions receive a registered
 copy of the reset, so ``pg<g>_req_ready``, ``pg<g>_rsp_valid``,
-``xb<g>_req_valid``, ``xb<g>_rsp_ready``, ``lk<g>_req_ready`` and
-``red<g>_arr_ready`` are low from the second rising edge of ``clk`` after
-``rst_n`` falls. Hold ``rst_n`` low for at least four cycles of ``clk``.
+``xb<g>_req_valid``, ``xb<g>_rsp_ready``, ``lk<g>_req_ready``,
+``lk<g>_rsp_valid``, ``red<g>_arr_ready`` and ``red_cls_valid`` are low from
+the second rising edge of ``clk`` after ``rst_n`` falls. Hold ``rst_n`` low
+for at least four cycles of ``clk``.
 
 Note that ``ahb_hreadyout`` is low during a fabric reset. The AHB-Lite
 convention keeps it high in reset, so the management fabric must not select
@@ -52,9 +53,10 @@ A fabric reset alone:
   every table entry, every open reduction, every counter and status bit and
   every register to its reset value;
 * clears the region maps and group banks to zero, one word per cycle (256
-  cycles in a slice, 128 in the pruner), while the ports stay closed. An
-  AHB-Lite access to a partition waits in its data phase until the clear
-  ends;
+  cycles in a slice, 128 in the pruner), while the request, lookup and
+  arrival ports stay closed (``xb<g>_rsp_ready`` is high, and responses are
+  dropped and counted as stale, as in the hold-off). An AHB-Lite access to a
+  partition waits in its data phase until the clear ends;
 * starts the quiet-time hold-off described below;
 * leaves the timebase running. The first tick after the reset is never
   early, because the tick edge detector starts from the synchronized level.
@@ -292,7 +294,8 @@ not doomed, its peer and epoch match the entry, its epoch equals the peer's
 current epoch in the shadow copy, and no update word of the same cycle fences
 that peer. The entry is freed in the cycle the response passes. Any other
 response is stale: it is dropped and counted in ``STALE_COUNT``. A response
-whose index is beyond the table is stale.
+whose index is beyond the table is stale. A response accepted before its
+request has been driven on ``xb<g>_req`` may pass or be stale.
 
 A response is checked in the cycle it leaves the check stage and takes the
 payload read port. That is two cycles after it is accepted on ``xb<g>_rsp`` at
@@ -310,10 +313,10 @@ Fences and retirement
 When a decision word with ``dead`` = 1 reaches a slice, every valid entry of
 that peer is marked doomed in the same cycle, including an entry being
 allocated in that cycle, but not the entry being freed. The retire engine
-sends one error response (status 9) per cycle for the doomed entries and
-frees them. It has priority on the north response port, so a full table of
-128 entries drains in 128 cycles plus the pipeline latency when
-``pg<g>_rsp_ready`` stays high.
+sends one error response (status 9, or 11 when a payload word is
+uncorrectable) per cycle for the doomed entries and frees them. It has
+priority on the north response port, so a full table of 128 entries drains
+in 128 cycles plus the pipeline latency when ``pg<g>_rsp_ready`` stays high.
 
 North response order
 ~~~~~~~~~~~~~~~~~~~~
@@ -366,16 +369,19 @@ Monitoring of ``p`` is enabled by ``MONITOR[p]``.
   of a live peer. Up to four heartbeats arrive per cycle. Heartbeats of a dead
   peer are ignored.
 * The counter of a live, monitored peer advances by one at each tick and
-  saturates. When it reaches ``TIMEOUT`` the peer becomes pending death. A
-  heartbeat that reaches the monitor before that tick wins, and the peer stays
-  alive. When the heartbeat arrives on the pins within three cycles of that
-  tick, either outcome is allowed.
+  saturates. While it is at or above ``TIMEOUT``, the peer becomes pending
+  death. A heartbeat that reaches the monitor before the tick that brings the
+  counter to ``TIMEOUT`` wins, and the peer stays alive. When the heartbeat
+  arrives on the pins within three cycles of that tick, either outcome is
+  allowed.
 * The counter of a live peer that is not monitored is cleared at each tick,
-  so it starts from 0 when monitoring is enabled.
+  so it starts from 0 when monitoring is enabled a tick or more after it was
+  disabled.
 * A live, monitored peer whose home port (``HOME[p]``, a port number from 0 to
   15) has ``link_up`` low becomes pending death. This is a level, not an edge.
 * A write of ``COMMAND`` with fence = 1 makes ``p`` pending death whether it is
-  monitored or not. A fence of a dead peer has no effect.
+  monitored or not. A fence of a dead peer has no effect, except that it
+  refuses a waiting revive of that peer.
 * A write of ``COMMAND`` with revive = 1 requests a revive of ``p``. One revive
   request is held at a time, and a newer one replaces it. A revive is decided
   no sooner than 15 cycles after the write, so that the refusal tests see the
@@ -388,10 +394,11 @@ pending deaths and the revive request.
 * Death of ``p``: ``dead[p]`` is set and ``epoch[p]`` incremented (modulo 16).
   The counter of ``p`` is cleared and from then on counts ticks since the death.
 * Revive of ``p``: refused if ``p`` is live, if a death of ``p`` is pending, if
-  any slice reports a valid entry of ``p``, or if fewer than ``QUIET + 1`` ticks
-  have been counted since the death. A refused revive is dropped and sets
-  ``IRQ_STATUS.revive_refused``. A passed revive clears ``dead[p]`` and the
-  counter. The epoch is not changed.
+  any slice reports a valid entry of ``p``, if fewer than ``QUIET + 1`` ticks
+  have been counted since the death, or if a fence of ``p`` was written after
+  the revive request. A refused revive is dropped, sets
+  ``IRQ_STATUS.revive_refused`` and sends no update word. A passed revive
+  clears ``dead[p]`` and the counter. The epoch is not changed.
 
 Every decision leaves the sequencer as one update word (``decision`` = 1).
 In cycles without a decision the sequencer sends the current state of one peer
@@ -471,15 +478,16 @@ The registers are 32 bits wide and reached over AHB-Lite. Only aligned word
 accesses (``ahb_hsize`` = 2) to mapped addresses are legal. Any other access
 gets the two-cycle ERROR response and has no effect. Every access takes one
 wait state at the top, because the address phase is registered at the pins.
-Accesses to a partition wait in the data phase (``ahb_hreadyout`` low) until
-the partition answers. A read or write of a region map takes one request
-slot of its slice. The slice holds ``pg<g>_req_ready`` low for one cycle, and
-the access uses the region map in the next cycle. A request reads the region
-map in the cycle it leaves the input stage, and no request leaves it while the
-access uses the map, so after a write the requests waiting there (at most two)
-use the new word. A write to a group bank takes one grant slot of that bank. A
-request or lookup accepted after the write's data phase ends uses the new
-word.
+A read of a top register returns its value in the first cycle of the data
+phase. Accesses to a partition wait in the data phase (``ahb_hreadyout``
+low) until the partition answers. A read or write of a region map takes one
+request slot of its slice. The slice holds ``pg<g>_req_ready`` low for one
+cycle, and the access uses the region map in the next cycle. A request reads
+the region map in the cycle it leaves the input stage, and no request leaves
+it while the access uses the map, so after a write the requests waiting there
+(at most two) use the new word. A write to a group bank takes one grant slot
+of that bank. A request or lookup accepted after the write's data phase ends
+uses the new word.
 
 Address map
 ~~~~~~~~~~~
@@ -500,7 +508,8 @@ mapped, so the words between them (0x0078 to 0x3FFC, 0x4420 + 0x1000 g to
 
 A group word is written in two steps: a write of the low half is held in a
 staging register, and a write of the high half writes both halves to the bank.
-Reads return either half of the bank word.
+A fabric reset clears the staging register. Reads return either half of the
+bank word.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -518,7 +527,8 @@ Offset   Name            Access  Reset       Description
 0x1C     DEAD_HI         RO      0           Dead vector, peers 63 to 32
 0x20     EPOCH0 to 7     RO      0           Word k: epochs of peers 8k to 8k+7, 4 bits each, peer 8k in bits 3:0
 0x40     HOME0 to 7      RW      0           Word k: home ports of peers 8k to 8k+7, 4 bits each
-0x60     COMMAND         WO      \-          [5:0] peer, [8] fence, [9] revive (a write with both set does nothing)
+0x60     COMMAND         WO      \-          [5:0] peer, [8] fence, [9] revive (a write with both set does nothing).
+                                             Reads 0
 0x64     CMD_STATUS      RO      0           [0] revive pending, [13:8] peer of the last refused revive
 0x68     IRQ_STATUS      mixed   0           [0] death decided (W1C), [1] revive refused (W1C),
                                              [5:2] slice 3 to 0 interrupt (RO), [6] pruner interrupt (RO)
@@ -539,7 +549,8 @@ clear on any write.
 Offset   Name               Access  Reset   Description
 =======  =================  ======  ======  ==================================================
 0x00     STATUS             W1C     0       [0] store dropped, [1] single error corrected,
-                                            [2] one payload word uncorrectable, [3] entry poisoned
+                                            [2] one payload word uncorrectable (not set when
+                                            both are), [3] entry poisoned
 0x04     STALE_COUNT        RO/C    0       Stale responses dropped
 0x08     DROP_COUNT         RO/C    0       Stores dropped
 0x0C     ECC_SINGLE_COUNT   RO/C    0       Payload reads with a corrected error
@@ -550,10 +561,14 @@ Offset   Name               Access  Reset   Description
 0x1C     ECC_INJECT         RW      0       [5:0] bit a, [13:8] bit b, [16] flip a in word 0,
                                             [17] flip b in word 0, [18] flip a in word 1,
                                             [19] flip b in word 1. Applies to the next payload
-                                            write, then clears
+                                            write, then clears. If a and b name the same bit
+                                            of one word, the flips cancel
 =======  =================  ======  ======  ==================================================
 
 The slice interrupt is ``STATUS[0] | STATUS[2] | STATUS[3]``.
+
+A ``POISON`` write whose entry number names no entry of the table (96 to 127
+when ``ENTRIES`` is 96) changes nothing.
 
 ``IN_USE[7:0]`` counts an entry from its allocation until its payload is read
 for its answer, which can be some cycles before the answer leaves on
@@ -566,16 +581,17 @@ is never doomed, so it is not counted there.
 Pruner registers
 ~~~~~~~~~~~~~~~~
 
-Offsets are from ``0xA000``.
+Offsets are from ``0xA000``. Counters are 16 bits, saturate, and clear on
+any write.
 
 =======  =================  ======  ======  ==================================================
 Offset   Name               Access  Reset   Description
 =======  =================  ======  ======  ==================================================
 0x00     STATUS             W1C     0       [0] arrival dropped, [1] open refused
-0x04     DROP_COUNT         RO/C    0       Arrivals dropped (16 bits, saturating)
+0x04     DROP_COUNT         RO/C    0       Arrivals dropped
 0x08     OPEN_LO            RO      0       Open flags of reductions 31 to 0
 0x0C     OPEN_HI            RO      0       Open flags of reductions 63 to 32
-0x10     SWEEP_COUNT        RO/C    0       Sweeps started (16 bits, saturating)
+0x10     SWEEP_COUNT        RO/C    0       Sweeps started
 =======  =================  ======  ======  ==================================================
 
 The pruner interrupt is ``STATUS[1]``.
@@ -590,11 +606,13 @@ Where requests meet
    * - Case
      - Outcome
    * - Heartbeat and the tick that would time its peer out
-     - The heartbeat wins if it reaches the monitor first. Within three cycles of each other on the pins, either outcome
+     - The heartbeat wins if it reaches the monitor first. Within three cycles of each other on the pins, either outcome. The tick counts in the last cycle in which ``TICKS`` shows the old count
    * - Two heartbeats for one peer in one cycle
      - Same as one
    * - Fence command for a peer that is already dead
-     - No effect, no epoch change
+     - No epoch change
+   * - Fence command for a peer whose revive waits
+     - The revive is refused, and the peer stays dead
    * - Revive request while a death of the peer is pending
      - Refused
    * - Two revive writes before a decision
@@ -650,7 +668,9 @@ Signal                     Dir   Width   Description
 The top keeps one configuration access outstanding at a time. The update word
 passes two register stages in the top and the input register of each
 partition, so every partition applies a word to its shadow copy in the same
-cycle.
+cycle. A word on ``upd_*`` in cycle ``P`` is in the input register in
+``P + 1``, where a fence already counts, and in the shadow copy from
+``P + 2``.
 
 A slice also has ``pg_*`` and ``xb_*`` ports named as at the top without the
 group number, and these:

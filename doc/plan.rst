@@ -78,11 +78,12 @@ uncertainty 8 ps in both modes, with 5% OCV derates on cells and nets.
 ``rst_n`` resets the fabric domain and ``ref_rst_n`` the reference domain.
 Each is asserted asynchronously and released through a two-flop synchronizer
 in the top. ASAP7 scan flops have no asynchronous reset, so apart from the
-synchronizers every flop has a synchronous reset, and each partition receives
-its own registered copy of the fabric reset. The only clock-domain crossing
-is the timebase tick, a toggle from the reference domain taken through a
-two-flop synchronizer. What a reset of one domain alone does is specified in
-the interface specification.
+reset synchronizers every control flop has a synchronous reset, and data
+registers that are written before they are read have none. Each partition
+receives its own registered copy of the fabric reset. The only clock-domain
+crossing is the timebase tick, a toggle from the reference domain taken
+through a two-flop synchronizer. What a reset of one domain alone does is
+specified in the interface specification.
 
 Units and pipelines
 -------------------
@@ -303,22 +304,30 @@ under them, and the register files are flush with the south edge, leaving
 Pins
 ~~~~
 
-=======  ================================================================  =====  =======
-Edge     Ports                                                             Pins   Layers
-=======  ================================================================  =====  =======
-north    ``pg<g>_req_*``, ``pg<g>_rsp_*``, ``link_up[4g+3:4g]``,           956    M5
-         ``hb<g>_*``, 239 for each group above slice ``g``
-south    ``xb<g>_*``, ``lk<g>_*``, ``red<g>_arr_*``, 337 for each group    1,359  M5
-         under slice ``g``, and ``red_cls_*`` and ``clk`` at the middle
+=======  ================================================================  =====  ======
+Edge     Ports                                                             Pins   Layer
+=======  ================================================================  =====  ======
+north    ``pg<g>_req_*``, ``pg<g>_rsp_*``, 228 for each group above        912    M5
+         slice ``g``
+north    ``link_up[4g+3:4g]``, ``hb<g>_*``, 11 for each group over the     44     M7
+         last 12 um of slice ``g``
+south    ``xb<g>_*``, 228 for each group under slice ``g``                 912    M7
+south    ``lk<g>_*``, ``red<g>_arr_*``, 108 for each group under slice     442    M5
+         ``g``, and ``red_cls_*`` (10) at the middle
+south    ``clk`` at the middle                                             1      M7
 west     AHB-Lite (113), ``mgmt_irq``, ``ref_clk``, ``ref_rst_n``,         137    M4
          ``rst_n``, scan (20)
-=======  ================================================================  =====  =======
+=======  ================================================================  =====  ======
 
 A north or south pin that joins one partition pin is placed straight over or
-under it. With a free track on either side, pins stand on every other M5
-track (0.096 um), so a group's 239 north pins need 23 um of its 140 um span
-and its 337 south pins 32 um. The west pins stand along the top region's
-35.6 um edge on M4.
+under it. Pins whose net crosses a partition (the crossbar, link, heartbeat
+and clock pins) are on M7, the one layer on which the top may route over a
+partition, and the others face their partition pin on M5. With a free track
+on either side, pins stand on every other track (0.096 um on M5, 0.128 um on
+M7, where the tracks under the supply straps are also kept free), so a
+group's 228 north pins need 22 um of its 140 um span and its 228 crossbar
+pins about 34 um. The west pins are spread on M4 over the 68 um of the west
+edge under slice 0.
 
 Layers
 ~~~~~~
@@ -441,10 +450,10 @@ plf-route-5).
 
 The drops of the levels add, so the 3% budget is split as 0.5% within each
 partition (3.2 mV at 0.63 V) and 2.5% for the top (15.8 mV). At an estimated
-3 mW per SRAM the 22 macros draw 66 mW (105 mA), about 1.0 W/mm² over the
-581 x 109 um core. A slice's three macros draw 9 mW and the pruner's ten draw
-30 mW. Logic power comes from the workload run of the testbench. Single source
-points on M9 would put the top over its share at this density.
+3 mW per SRAM the 22 macros draw 66 mW (105 mA), about 0.8 W/mm² over the
+579.7 x 139.9 um core. A slice's three macros draw 9 mW and the pruner's ten
+draw 30 mW. Logic power comes from the workload run of the testbench. Single
+source points on M9 would put the top over its share at this density.
 
 Budgets
 -------
