@@ -118,9 +118,9 @@ ci-check-tests:
 # own checks run on the final databases. A failed step stops no other, and
 # the summary gives every step's verdict.
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-eco-plf bumps-plf
+SIGNOFF_BUILD := views-plf_slice views-plf_pruner final-eco-plf views-plf bumps-plf
 SIGNOFF_RUNS := signoff-plf_slice signoff-plf_pruner signoff-plf
-SIGNOFF_STEPPING := stepping2-plf_slice stepping2-plf_pruner stepping2-plf \
+SIGNOFF_STEPPING := stepping2-plf_slice stepping2-plf_pruner stepping2-plf views-stepping2-plf \
   signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf
 SIGNOFF_CHECKS := check-utilization-plf_slice check-utilization-plf_pruner check-channels \
   check-slvt-plf_slice check-slvt-plf_pruner check-slvt-plf check-ir-plf \

@@ -83,6 +83,21 @@ stepping2-plf_slice stepping2-plf_pruner: stepping2-%:
 stepping2-plf:
 	$(call stepping_round,plf,$(stepping_views_args))
 
+# The top's hand-off views of the stepping, as make views-plf, from the
+# round's database and the partitions' stepping views
+.PHONY: views-stepping2-plf
+
+views-stepping2-plf: PLF_FINAL_VARIANT_plf = $(PLF_STEPPING)
+views-stepping2-plf: plf_views = $(call stepping_views,$(1))
+views-stepping2-plf: PLF_VIEW_SCRIPT = $(PLF_TOP_VIEW_SCRIPT)
+views-stepping2-plf: plf_orfs += PERIOD=$(PLF_STEPPING_PERIOD) PLF_PERIOD=$(PLF_STEPPING_PERIOD) \
+  $(call plf_top_view_settings,$(call stepping_views,plf_slice),$(call stepping_views,plf_pruner))
+views-stepping2-plf:
+	@$(call plf_top_view_inputs,$(call stepping_results,plf),$(call stepping_views,plf_slice),$(call stepping_views,plf_pruner))
+	mkdir -p $(call stepping_views,plf)
+	$(call plf_write_views,plf)
+	$(call plf_top_constraints,$(PLF_STEPPING_PERIOD))
+
 # The signoff command on one level's second stepping
 signoff-stepping2-plf_slice signoff-stepping2-plf_pruner signoff-stepping2-plf: signoff-stepping2-%:
 	signoff run signoff/$*_stepping2.toml

@@ -71,3 +71,55 @@ final-eco-plf: final-plf
 	cp $(call plf_results,plf)/6_1_fill.sdc $(PLF_TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call plf_orfs,plf) FLOW_VARIANT=eco do-6_report
 	$(call plf_orfs,plf) FLOW_VARIANT=eco do-gds
+
+# Hand-off views of the top from a final database. The partitions' recipe
+# (plf_write_views) runs with the top's view script, which reads the top's
+# constraints without input drivers and then sources flow/common/views.tcl.
+# Two more sessions write the constraints of each sign-off mode. Each Liberty
+# session names the partitions' views of its own corner and revision,
+# because the top's configuration gives the typical corner their slow views
+# (its flow never times that corner).
+PLF_TOP_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/plf_eco/views.tcl
+plf_top_libs = $(1)/plf_slice_$(3).lib $(2)/plf_pruner_$(3).lib $(PLF_TOP_BLACKBOX_LIBS)
+plf_top_view_settings = PLF_SLICE_VIEWS=$(1) PLF_PRUNER_VIEWS=$(2) \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(call plf_top_libs,$(1),$(2),slow)' \
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(call plf_top_libs,$(1),$(2),typ)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(call plf_top_libs,$(1),$(2),fast)'
+
+# Stop before any session when the database or a partition's view is
+# missing: results folder, slice views, pruner views
+plf_top_view_inputs = missing=0; \
+  for file in $(addprefix $(1)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) \
+    $(sort $(foreach corner,slow typ fast,$(call plf_top_libs,$(2),$(3),$(corner)))); do \
+    [ -r $$file ] || { echo "$@: missing input $$file"; missing=$$((missing + 1)); }; \
+  done; \
+  if [ $$missing -gt 0 ]; then \
+    echo "$@: FAILED, $$missing inputs missing; make this revision's top database and partition views first"; \
+    exit 1; \
+  fi; \
+  echo "$@: inputs found in $(1)"
+
+# Write the constraints of each sign-off mode, then check that the fabric
+# clock has the revision's period in the functional file
+plf_top_constraints = for mode in func shift; do \
+    $(call plf_orfs,plf) FLOW_VARIANT=$(PLF_FINAL_VARIANT_plf) run RUN_SCRIPT=$(PLF_TOP_VIEW_SCRIPT) \
+      RUN_LOG_NAME_STEM=7_views_$$mode PLF_VIEW=$$mode SIGNOFF_MODE=$$mode \
+      PLF_VIEWS_DIR=$(call plf_views,plf) || exit 1; \
+  done; \
+  period=$$(awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { print $$5 }' \
+    $(call plf_views,plf)/plf_func.sdc); \
+  if awk -v written="$$period" 'BEGIN { exit !(written != "" && written == $(1)) }'; then \
+    echo "$@: clk period $$period ps in plf_func.sdc"; \
+  else \
+    echo "$@: FAILED, plf_func.sdc gives clk a period of '$$period' ps, not $(1)"; exit 1; \
+  fi
+
+.PHONY: views-plf
+
+views-plf: PLF_VIEW_SCRIPT = $(PLF_TOP_VIEW_SCRIPT)
+views-plf: plf_orfs += $(call plf_top_view_settings,$(call plf_views,plf_slice),$(call plf_views,plf_pruner))
+views-plf:
+	@$(call plf_top_view_inputs,$(PLF_TOP_ECO_RESULTS),$(call plf_views,plf_slice),$(call plf_views,plf_pruner))
+	mkdir -p $(call plf_views,plf)
+	$(call plf_write_views,plf)
+	$(call plf_top_constraints,1000)
