@@ -28,6 +28,7 @@ package plf_ref_pkg;
   localparam int CLOSE_DELAY = 32;
   localparam int SWEEP_DELAY = 2 * REDUCTIONS + 48;
   localparam int REVIVE_DELAY = 48;
+  localparam int REVIVE_EARLIEST = 15;
   localparam int LOOKUP_LATENCY = 10;
 
   // Register addresses
@@ -187,6 +188,11 @@ package plf_ref_pkg;
       versions[$].hi = hi;
     endfunction
 
+    function void drop_latest();
+      if (versions.size() > 1)
+        void'(versions.pop_back());
+    endfunction
+
     function logic [63:0] latest();
       return versions[$].value;
     endfunction
@@ -327,6 +333,14 @@ package plf_ref_pkg;
       dead[p] = 0;
       count[p] = 0;
       state[p].change(lo, hi, pack(0, epoch[p]));
+    endfunction
+
+    // Take back a passed revive that a later fence of its peer refuses
+    function void refuse_revive(int p);
+      state[p].drop_latest();
+      dead[p] = 1;
+      refuse_irq = 1;
+      refused_peer = 6'(p);
     endfunction
 
     function void states(int p, longint a, longint b, ref logic [63:0] values[$]);
@@ -1241,6 +1255,10 @@ package plf_ref_pkg;
     bit holdoff;
     int unsigned sweeps_base;
     longint revive_settled;
+    int revive_peer;
+    longint revive_written;
+    int contested_peer;
+    longint contested_fence;
 
     function new();
       fence = new();
@@ -1261,6 +1279,10 @@ package plf_ref_pkg;
       holdoff = 1;
       sweeps_base = 0;
       revive_settled = at;
+      revive_peer = -1;
+      revive_written = at;
+      contested_peer = -1;
+      contested_fence = at;
     endfunction
 
     // Death with its effect on open reductions
@@ -1289,6 +1311,22 @@ package plf_ref_pkg;
       int outcome;
       if (data[8] && data[9])
         return;
+      if (contested_peer >= 0)
+        fail($sformatf("bench wrote COMMAND 0x%03h before it resolved the fence of peer %0d", data[9:0],
+                       contested_peer));
+      if (data[8] && revive_peer == p && at <= revive_settled) begin
+        revive_peer = -1;
+
+        // A fence written by the earliest decision cycle refuses the revive. Later inside the window the pins
+        // cannot tell the decision cycle, so the bench resolves the outcome from the epoch.
+        if (at <= revive_written + REVIVE_EARLIEST) begin
+          fence.refuse_revive(p);
+        end else begin
+          contested_peer = p;
+          contested_fence = at;
+        end
+        return;
+      end
       if (data[8]) begin
         kill(p, at + 1, at + 14);
         return;
@@ -1301,12 +1339,30 @@ package plf_ref_pkg;
       outcome = revive_outcome(p, at + REVIVE_DELAY);
       if (outcome < 0)
         fail($sformatf("bench issued a revive of peer %0d whose outcome is not certain", p));
+      revive_peer = -1;
       if (outcome == 1) begin
         fence.revive(p, at + 1, revive_settled);
+        revive_peer = p;
+        revive_written = at;
       end else begin
         fence.refuse_irq = 1;
         fence.refused_peer = 6'(p);
       end
+    endfunction
+
+    // Outcome of a fence written inside the revive's decision window, as the bench read it
+    function void resolve_contest(bit refused);
+      int p = contested_peer;
+      if (p < 0) begin
+        fail("bench resolved a fence that no revive waited for");
+        return;
+      end
+      contested_peer = -1;
+      if (refused)
+        fence.refuse_revive(p);
+      else
+        kill(p, contested_fence + 1, contested_fence + 14 > revive_settled + 14 ? contested_fence + 14 :
+                                                                                 revive_settled + 14);
     endfunction
 
     function void set_entries(int count);
@@ -1464,6 +1520,8 @@ package plf_ref_pkg;
       logic [15:0] a = address[15:0];
       value = 0;
       mask = 32'hFFFF_FFFF;
+      if (contested_peer >= 0)
+        fail($sformatf("register 0x%04h checked before the fence of peer %0d was resolved", a, contested_peer));
       if (a >= 16'h4000 && a < 16'h8000) begin
         plf_ref_slice s = slice[int'(a[13:12])];
         if (a[11:0] < 12'h400) begin

@@ -1960,12 +1960,33 @@ module plf_tb;
     check_registers("after clearing the counters");
   endtask
 
+  // POISON frees of entry numbers beyond the table must change nothing
+  task automatic free_beyond_table(string where);
+    note($sformatf("POISON frees of entries %0d to %0d %s", unit.entries, TABLE_MAX - 1, where));
+    for (int g = 0; g < 4; g++) begin
+      logic [31:0] in_use;
+      logic [31:0] poison;
+      ahb_read({16'h0, slice_register(g, SL_IN_USE)}, in_use);
+      ahb_read({16'h0, slice_register(g, SL_POISON)}, poison);
+      for (int i = unit.entries; i < TABLE_MAX; i++) begin
+        ahb_write({16'h0, slice_register(g, SL_POISON)}, 32'h100 | 32'(i));
+        ahb_expect({16'h0, slice_register(g, SL_IN_USE)}, in_use, 32'hFF,
+                   $sformatf("slice %0d: IN_USE after a POISON free of entry %0d %s", g, i, where));
+        ahb_expect({16'h0, slice_register(g, SL_POISON)}, poison, 32'hFF,
+                   $sformatf("slice %0d: POISON after a POISON free of entry %0d %s", g, i, where));
+      end
+      ahb_check({16'h0, slice_register(g, SL_IN_USE)});
+      ahb_check({16'h0, slice_register(g, SL_POISON)});
+    end
+  endtask
+
   // SEC-DED errors injected on the response path and on the retire path
   task automatic run_retire_ecc();
     bring_up(0);
     program_maps(24, 47, 0);
     ahb_write({16'h0, REG_IRQ_ENABLE}, 32'h3C);
     wait_holdoff();
+    free_beyond_table("with the table empty");
     for (int index = 0; index < 12; index++) begin
       int path = index < 5 || index > 9 ? 0 : 1;
       int kind = index < 10 ? index % 5 : 4;
@@ -2101,6 +2122,7 @@ module plf_tb;
       respond_held(g, 4, 1);
     end
     wait_quiet();
+    free_beyond_table("with every entry poisoned");
     for (int g = 0; g < 4; g++) begin
       int freed = 0;
       while (unit.slice[g].poisoned.size() != 0) begin
@@ -2943,6 +2965,122 @@ module plf_tb;
     red_auto = on;
   endfunction
 
+  // Fence of a peer whose revive waits, at every distance from the revive write to past its decision
+  task automatic run_revive_fence();
+    int trials = REVIVE_DELAY + 6;
+    int refused_last = -1;
+    int killed_first = -1;
+    int killed_after_refusal = 0;
+    int last_offset = 1;
+    bring_up(0);
+    wait_holdoff();
+
+    note($sformatf("fence peers 0 to %0d and wait out the quiet time", trials - 1));
+    for (int p = 0; p < trials; p++)
+      fence(p);
+    wait_cycles(200);
+    for (int p = 0; p < trials; p++)
+      while (unit.revive_outcome(p, cycle + REVIVE_DELAY) != 1)
+        wait_cycles(16);
+    check_registers("after the fences");
+
+    for (int delay = 0; delay < trials; delay++) begin
+      int p = delay;
+      int word = p / 8;
+      int field = 4 * (p % 8);
+      logic [3:0] epoch_before = unit.fence.epoch[p];
+      int revive_id;
+      int fence_id;
+      longint fence_end;
+      int offset;
+      bit refused;
+      logic [31:0] data;
+      logic [31:0] dead_word;
+      logic [31:0] irq;
+      logic [31:0] status;
+
+      // Revive the peer, then fence it a set number of cycles later
+      while (cycle <= unit.revive_settled + 4)
+        @(negedge clk);
+      ahb_write({16'h0, REG_IRQ_STATUS}, 32'h3);
+      revive_id = ahb_post({16'h0, REG_COMMAND}, 1'b1, 32'h200 | 32'(p));
+
+      // Space the two writes by one transfer to another slave for the offset of one idle cycle
+      if (delay == 1)
+        void'(ahb_post({16'h0, REG_ID}, 1'b0, 0, 3'd2, 1'b0, 1'b0));
+      if (delay > 1) begin
+        ahb_wait(revive_id);
+        wait_cycles(delay - 2);
+      end
+      fence_id = ahb_post({16'h0, REG_COMMAND}, 1'b1, 32'h100 | 32'(p));
+      ahb_wait(fence_id);
+      fence_end = xfer[fence_id].finish;
+      offset = int'(fence_end - xfer[revive_id].finish);
+      xfer.delete(revive_id);
+      xfer.delete(fence_id);
+      check(offset == last_offset + 1, $sformatf("fence written %0d cycles after the revive, %0d before", offset,
+                                                 last_offset));
+      last_offset = offset;
+
+      // Read the epoch to tell which side of the decision the fence landed on
+      wait_until((fence_end + 14 > unit.revive_settled ? fence_end + 14 : unit.revive_settled) + 30);
+      ahb_read({16'h0, REG_EPOCH + 16'(4 * word)}, data);
+      if (data[field +: 4] == epoch_before)
+        refused = 1;
+      else if (data[field +: 4] == epoch_before + 4'd1)
+        refused = 0;
+      else
+        fail($sformatf("offset %0d: epoch of peer %0d reads %0d, was %0d", offset, p, data[field +: 4],
+                       epoch_before));
+      if (unit.contested_peer == p)
+        unit.resolve_contest(refused);
+      if (refused)
+        note($sformatf("fence of peer %0d %0d cycles after its revive: revive refused", p, offset));
+      else
+        note($sformatf("fence of peer %0d %0d cycles after its revive: revive passed, peer fenced again", p, offset));
+
+      // Check the outcome against the rule, and against the model only where the rule holds, so that each miss is
+      // reported once and the sweep runs to its end
+      ahb_read({16'h0, REG_DEAD_LO + 16'(4 * (p / 32))}, dead_word);
+      ahb_read({16'h0, REG_IRQ_STATUS}, irq);
+      ahb_read({16'h0, REG_CMD_STATUS}, status);
+      if (refused) begin
+        if (!dead_word[p % 32] || irq[1:0] != 2'b10 || status[13:8] != 6'(p))
+          fail({$sformatf("offset %0d: fence of peer %0d must refuse its revive, but ", offset, p),
+                $sformatf("DEAD bit %0d, IRQ_STATUS 0x%02h, CMD_STATUS 0x%04h (epoch %0d unchanged)",
+                          dead_word[p % 32], irq, status, epoch_before)});
+        refused_last = offset;
+        if (killed_first >= 0)
+          killed_after_refusal++;
+      end else begin
+        if (!dead_word[p % 32] || irq[1:0] != 2'b01)
+          fail($sformatf("offset %0d: fence of revived peer %0d must kill it, but DEAD bit %0d, IRQ_STATUS 0x%02h",
+                         offset, p, dead_word[p % 32], irq));
+        if (killed_first < 0)
+          killed_first = offset;
+      end
+      if (dead_word[p % 32] && irq[1:0] == (refused ? 2'b10 : 2'b01)) begin
+        ahb_expect({16'h0, REG_DEAD_LO + 16'(4 * (p / 32))}, unit.dead_vector() >> (32 * (p / 32)),
+                   32'h1 << (p % 32), "model DEAD bit");
+        ahb_expect({16'h0, REG_EPOCH + 16'(4 * word)}, unit.epoch_word(word), 32'hF << field, "model epoch");
+        ahb_check({16'h0, REG_IRQ_STATUS});
+        if (refused)
+          ahb_check({16'h0, REG_CMD_STATUS});
+      end
+    end
+
+    note($sformatf("revives refused up to offset %0d, fenced peers again from offset %0d", refused_last,
+                   killed_first));
+    if (killed_first < 0)
+      fail("no fence came after the revive decision");
+    else
+      check(killed_first > REVIVE_EARLIEST,
+            $sformatf("a fence %0d cycles after the revive write did not refuse it", killed_first));
+    check(killed_after_refusal == 0, "a fence refused the revive after a closer one had come after the decision");
+    wait_cycles(100);
+    check_registers("after the fences around revives");
+  endtask
+
   // Fabric reset alone in mid-traffic
   task automatic run_resets_fabric();
     int in_flight[$];
@@ -3100,6 +3238,29 @@ module plf_tb;
     wait_quiet();
     hb_auto = 0;
     check_registers("at the end");
+
+    // Write a group's high half after a fabric reset with its low half written only before it
+    for (int k = 9; k >= 5; k -= 4) begin
+      note($sformatf("low half of group 5 before a fabric reset, high half of group %0d after it", k));
+
+      // Reset just after a tick, so that no tick falls inside the clear, which keeps the slices closed
+      wait_until(next_tick(cycle) + 3 * TICK_SLACK);
+      ahb_write({16'h0, group_address(5, 0)}, 32'hA5A5_A5A5);
+      wait_cycles(4);
+      pulse_fabric_reset(6);
+      ahb_write({16'h0, REG_QUIET}, 32'd0);
+      ahb_write({16'h0, group_address(k, 1)}, 32'h1234_5678);
+      ahb_expect({16'h0, group_address(k, 0)}, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("low half of group %0d written by its high half after a fabric reset", k));
+      ahb_expect({16'h0, group_address(k, 1)}, 32'h1234_5678, 32'hFFFF_FFFF,
+                 $sformatf("high half of group %0d written after a fabric reset", k));
+      for (int half = 0; half < 2; half++) begin
+        ahb_check({16'h0, group_address(5, half)});
+        ahb_check({16'h0, group_address(9, half)});
+      end
+    end
+    wait_holdoff();
+    check_registers("after the group writes across fabric resets");
   endtask
 
   // Reference reset alone in mid-traffic
@@ -3202,7 +3363,8 @@ module plf_tb;
         int p = rng.below(64);
         wait_cycles(40 + rng.below(60));
         case (choice)
-          0, 1: if (!unit.fence.dead[p] && popcount(dead_now()) < 12) begin
+          0, 1: if (!unit.fence.dead[p] && popcount(dead_now()) < 12 &&
+                    (unit.revive_peer != p || cycle > unit.revive_settled + 4)) begin
             fence(p);
             fenced[p] = 1;
           end
@@ -3295,6 +3457,7 @@ module plf_tb;
       "reductions": run_reductions();
       "config_ahb": run_config_ahb();
       "liveness": run_liveness();
+      "revive_fence": run_revive_fence();
       "resets_fabric": run_resets_fabric();
       "resets_reference": run_resets_reference();
       "drain": run_drain();
