@@ -465,13 +465,61 @@ module plf_fourstate_tb;
     $display("Cycle %0d: both resets released", cycle);
   endtask
 
+  // Compare a register read with its expected value, unknown bits included
+  task automatic expect_read(input logic [15:0] address, input string name, input logic [31:0] expected);
+    logic [31:0] value;
+    ahb_read(address, value);
+    $display("Cycle %0d: %s reads 0x%08h", cycle, name, value);
+    if (value !== expected) begin
+      errors++;
+      $display("FAIL cycle %0d: %s (0x%04h) reads 0x%08h, not 0x%08h", cycle, name, address, value, expected);
+    end
+  endtask
+
+  // Registers whose state must be known straight after the power-on reset
+  task automatic reset_registers();
+    logic [31:0] value;
+    integer missing [3];
+
+    // Wait for the region maps and group banks to clear
+    idle_cycles(300);
+
+    // Free entries ENTRIES, 100 and 127 of slice 0, which do not exist, with
+    // the table empty. IN_USE and POISON must stay at zero. Such an entry
+    // number selects a poisoned bit beyond the vector, which a two-state
+    // simulator reads as 0 and this one as unknown.
+    ahb_read(16'h0004, value);
+    $display("Cycle %0d: PARAMS reads 0x%08h", cycle, value);
+    if ($isunknown(value[7:0]) || value[7:0] < 8'd96 || value[7:0] > 8'd127) begin
+      errors++;
+      $display("FAIL cycle %0d: PARAMS gives 0x%02h entries, so no POISON entry number can be tested beyond the table",
+               cycle, value[7:0]);
+    end
+    missing[0] = value[7:0];
+    missing[1] = 100;
+    missing[2] = 127;
+    expect_read(16'h4418, "slice 0 IN_USE", 32'h0);
+    for (integer i = 0; i < 3; i++)
+      if (missing[i] >= value[7:0]) begin
+        ahb_write(16'h4414, 32'h100 | missing[i]);
+        $display("Cycle %0d: slice 0 POISON written with 0x%0h (entry %0d)", cycle, 32'h100 | missing[i], missing[i]);
+        expect_read(16'h4418, "slice 0 IN_USE", 32'h0);
+        expect_read(16'h4414, "slice 0 POISON", 32'h0);
+      end
+
+    // Write the high half of group 9 with no low-half write since the
+    // reset, so the low half comes from the cleared staging register
+    ahb_write(16'h8000 + 16'd8 * 9 + 16'd4, 32'h1234_5678);
+    $display("Cycle %0d: group 9 high half written alone", cycle);
+    expect_read(16'h8000 + 16'd8 * 9, "group 9 low half", 32'h0);
+    expect_read(16'h8000 + 16'd8 * 9 + 16'd4, "group 9 high half", 32'h1234_5678);
+  endtask
+
   // Configure the unit and send a little traffic through every port
   task automatic traffic();
     logic [31:0] value;
     integer wait_cycles;
 
-    // Wait for the region maps and group banks to clear
-    idle_cycles(300);
     ahb_read(16'h0000, value);
     $display("Cycle %0d: ID reads 0x%08h", cycle, value);
     if (value !== 32'h504C4601) begin
@@ -579,6 +627,7 @@ module plf_fourstate_tb;
       names = {names, " ", control_name(i)};
     $display("Control outputs:%s", names);
     power_on_reset();
+    reset_registers();
     traffic();
     lone_resets();
 
