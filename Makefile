@@ -13,6 +13,7 @@ help:
 	@echo "make views-LEVEL  a partition to GDS and its abstract views"
 	@echo "make final-plf    the top to GDS"
 	@echo "make final-eco-plf  the top's final ECO on its routed database, to GDS"
+	@echo "make views-plf    the top's hand-off views (views-stepping2-plf for the second stepping)"
 	@echo "make signoff      every level to GDS, signoff on each, and the project's own checks"
 
 -include model/model.mk

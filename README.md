@@ -115,6 +115,7 @@ that carries it.
 | `make views-plf_slice`, `views-plf_pruner` | a partition to GDS, with its LEF, netlist, SPEF and one Liberty view a corner in `build/LEVEL/views` |
 | `make final-plf` | the top to GDS, with the partitions as hardened blocks |
 | `make final-eco-plf` | the top's final ECO on its routed database (net names and threshold-voltage swaps, no new wire), to GDS; sign-off reads this variant |
+| `make views-plf`, `make views-stepping2-plf` | the top's hand-off views of each revision (LEF, GDS, netlist, SPEF, a Liberty view a corner, constraints in the functional and shift modes) in `build/plf/views` and `build/plf/views-stepping2` |
 | `make stepping2-LEVEL`, `make signoff-stepping2-LEVEL` | the second stepping's timing ECO round on a level's routed base (the base signed off first), and its sign-off at 961.5 ps |
 | `make flat-timing-stepping2 check-slvt-stepping2 check-ir-stepping2` | the own checks on the second stepping |
 | `make flat-gain-bad-inputs` | the flat-timing gain round seen to fail on bad gains files (after `make stepping2-plf_slice`) |
