@@ -35,18 +35,18 @@ plf-stepping2,wire_length_um,333485
 plf_pruner-base,bench_cycles,10837
 plf_pruner-base,bench_lookup_rate,4
 plf_pruner-base,bench_request_rate,4
-plf_pruner-base,cell_area_um2,3600.65
+plf_pruner-base,cell_area_um2,3606.58
 plf_pruner-base,core_area_um2,22381.9
 plf_pruner-base,die_area_um2,23956.9
 plf_pruner-base,excepted_endpoints,0
 plf_pruner-base,exceptions,2
-plf_pruner-base,hold_slack_ns,0.00225
+plf_pruner-base,hold_slack_ns,0.005094
 plf_pruner-base,period_ns,1
-plf_pruner-base,power_mw,74.5037
-plf_pruner-base,setup_slack_ns,0.052165
-plf_pruner-base,synth_cells,21133
+plf_pruner-base,power_mw,74.6392
+plf_pruner-base,setup_slack_ns,0.012799
+plf_pruner-base,synth_cells,21356
 plf_pruner-base,timed_endpoints,20960
-plf_pruner-base,wire_length_um,322566
+plf_pruner-base,wire_length_um,324614
 plf_pruner-stepping2,bench_cycles,10837
 plf_pruner-stepping2,bench_lookup_rate,4
 plf_pruner-stepping2,bench_request_rate,4
@@ -66,18 +66,18 @@ plf_pruner-stepping2,wire_length_um,322566
 plf_slice-base,bench_cycles,10837
 plf_slice-base,bench_lookup_rate,4
 plf_slice-base,bench_request_rate,4
-plf_slice-base,cell_area_um2,3728.53
+plf_slice-base,cell_area_um2,3717.19
 plf_slice-base,core_area_um2,9032.6
 plf_slice-base,die_area_um2,9628.63
 plf_slice-base,excepted_endpoints,0
 plf_slice-base,exceptions,2
-plf_slice-base,hold_slack_ns,0.010093
+plf_slice-base,hold_slack_ns,0.010025
 plf_slice-base,period_ns,1
-plf_slice-base,power_mw,30.9361
-plf_slice-base,setup_slack_ns,0.024557
-plf_slice-base,synth_cells,21919
+plf_slice-base,power_mw,30.859
+plf_slice-base,setup_slack_ns,0.017637
+plf_slice-base,synth_cells,21952
 plf_slice-base,timed_endpoints,20050
-plf_slice-base,wire_length_um,179390
+plf_slice-base,wire_length_um,179434
 plf_slice-stepping2,bench_cycles,10837
 plf_slice-stepping2,bench_lookup_rate,4
 plf_slice-stepping2,bench_request_rate,4
