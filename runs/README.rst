@@ -540,6 +540,50 @@ SRAM views are estimates.
      - 3,724
      - 53.1%
 
+   * - `plf_slice-route-5 <plf_slice-route-5.rst>`_
+     - 251c2ee (the RTL mends)
+     - GDS and views, final ECO; SIGNOFF PASS
+     - +17.6
+     - 0
+     - +28.1 / +10.0
+     - 0
+     - 0
+     - 3,717
+     - 51.3%
+
+   * - `plf_pruner-route-4 <plf_pruner-route-4.rst>`_
+     - 251c2ee (the RTL mends)
+     - GDS and views; SIGNOFF FAIL on clock slew (74.6 ps on 3 pins at TT)
+     - +12.8
+     - 0
+     - +13.0 / +5.1
+     - 0
+     - 0
+     - 3,607
+     - 31.1%
+
+   * - `plf_slice-stepping2-5 <plf_slice-stepping2-5.rst>`_
+     - ae927ba
+     - ECO round at 0.9615 ns with the flat-timing gain round (5 swaps), SIGNOFF PASS
+     - +7.2
+     - 0
+     - \- / +10.0
+     - not routed again
+     - 0
+     - 3,717
+     - 51.3%
+
+   * - `plf_pruner-stepping2-2 <plf_pruner-stepping2-2.rst>`_
+     - ae927ba
+     - ECO round at 0.9615 ns (5 swaps); SIGNOFF FAIL on the base's clock slew (pending row)
+     - +12.6
+     - 0
+     - \- / +5.1
+     - not routed again
+     - 0
+     - 3,607
+     - 31.1%
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and

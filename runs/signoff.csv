@@ -50,19 +50,19 @@ plf_pruner-base,wire_length_um,324614
 plf_pruner-stepping2,bench_cycles,10837
 plf_pruner-stepping2,bench_lookup_rate,4
 plf_pruner-stepping2,bench_request_rate,4
-plf_pruner-stepping2,cell_area_um2,3600.65
+plf_pruner-stepping2,cell_area_um2,3606.58
 plf_pruner-stepping2,core_area_um2,22381.9
 plf_pruner-stepping2,die_area_um2,23956.9
-plf_pruner-stepping2,eco_changed_pct,0
+plf_pruner-stepping2,eco_changed_pct,0.0202339
 plf_pruner-stepping2,excepted_endpoints,0
 plf_pruner-stepping2,exceptions,2
-plf_pruner-stepping2,hold_slack_ns,0.00225
+plf_pruner-stepping2,hold_slack_ns,0.005094
 plf_pruner-stepping2,period_ns,0.9615
-plf_pruner-stepping2,power_mw,76.2098
-plf_pruner-stepping2,setup_slack_ns,0.023467
-plf_pruner-stepping2,synth_cells,21133
+plf_pruner-stepping2,power_mw,76.3507
+plf_pruner-stepping2,setup_slack_ns,0.012648
+plf_pruner-stepping2,synth_cells,21356
 plf_pruner-stepping2,timed_endpoints,20960
-plf_pruner-stepping2,wire_length_um,322566
+plf_pruner-stepping2,wire_length_um,324614
 plf_slice-base,bench_cycles,10837
 plf_slice-base,bench_lookup_rate,4
 plf_slice-base,bench_request_rate,4
@@ -81,16 +81,16 @@ plf_slice-base,wire_length_um,179434
 plf_slice-stepping2,bench_cycles,10837
 plf_slice-stepping2,bench_lookup_rate,4
 plf_slice-stepping2,bench_request_rate,4
-plf_slice-stepping2,cell_area_um2,3728.53
+plf_slice-stepping2,cell_area_um2,3717.19
 plf_slice-stepping2,core_area_um2,9032.6
 plf_slice-stepping2,die_area_um2,9628.63
-plf_slice-stepping2,eco_changed_pct,0.0203103
+plf_slice-stepping2,eco_changed_pct,0.020384
 plf_slice-stepping2,excepted_endpoints,0
 plf_slice-stepping2,exceptions,2
-plf_slice-stepping2,hold_slack_ns,0.010093
+plf_slice-stepping2,hold_slack_ns,0.010025
 plf_slice-stepping2,period_ns,0.9615
-plf_slice-stepping2,power_mw,31.7863
-plf_slice-stepping2,setup_slack_ns,0.016599
-plf_slice-stepping2,synth_cells,21919
+plf_slice-stepping2,power_mw,31.7062
+plf_slice-stepping2,setup_slack_ns,0.007173
+plf_slice-stepping2,synth_cells,21952
 plf_slice-stepping2,timed_endpoints,20050
-plf_slice-stepping2,wire_length_um,179390
+plf_slice-stepping2,wire_length_um,179434
