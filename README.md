@@ -169,9 +169,10 @@ Open, each with its reason (`signoff/pending` has the rows):
   register on a net that drives clock buffers, or more than 20 um and
   three times the leaf's median from its buffer). It moved 10 registers,
   the three included, and its routing was stopped for memory before it
-  ended, so it is not shown to pass. It remakes the pruner from synthesis
-  (its configuration is a synthesis input) and, through the pruner's
-  views, the top.
+  ended, so it is not shown to pass. The script and the configuration
+  change wait in `flow/next/plf_pruner/`, outside the build and CI.
+  Adopting them remakes the pruner from synthesis (its configuration is a
+  synthesis input) and, through the pruner's views, the top.
 - Top `ir` 'tool:' rows of the last top (run `plf-eco-5`): sign-off's
   drop analysis puts each partition pin shape's current on one node and
   reads 4.99% (VDD) and 7.85% (VSS) against 2.5%; the project's own check
