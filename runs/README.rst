@@ -584,6 +584,39 @@ SRAM views are estimates.
      - 3,607
      - 31.1%
 
+   * - `plf-route-13 <plf-route-13.rst>`_
+     - 2094158 (the RTL mends)
+     - GDS, on the partitions of runs plf_slice-route-5 and plf_pruner-route-4
+     - +5.2 (global route, func)
+     - 0
+     - \- / +4.8 (global route, flow mode)
+     - 0 (18.22%)
+     - 0
+     - \-
+     - \-
+
+   * - `plf-eco-6 <plf-eco-6.rst>`_
+     - 8500486
+     - final ECO (8 trunk swaps, 29 hold swaps); SIGNOFF FAIL on clock slew (273.2 ps on 12 pins), hold (-6.9 ps, 3 endpoints) and levels
+     - +14.1
+     - 0
+     - \- / -6.9
+     - 0 (18.22%)
+     - 0
+     - 3,512
+     - \-
+
+   * - `plf-stepping2-7 <plf-stepping2-7.rst>`_
+     - 8500486
+     - ECO round at 0.9615 ns (no change); SIGNOFF FAIL as the base
+     - lockup latch
+     - 0
+     - \- / -6.9
+     - not routed again
+     - 0
+     - 3,512
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and

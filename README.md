@@ -12,7 +12,7 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-11` (its final ECO, run `plf-eco-5`, changed only cell flavours), made by `make
+The picture is the routed top of run `plf-route-13` (its final ECO, run `plf-eco-6`, changed only cell flavours), made by `make
 picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
 `doc/images/plf_pruner_6_final.png`.
 
@@ -38,9 +38,18 @@ Base revision, 1.0 GHz, on the mended RTL:
   against 60 ps. Every other check passes (setup +12.8 ps, hold +5.1 ps,
   port skew 40.1 ps). The cause and the fix under trial are under Open
   below.
-- `plf` (the top, with the five partitions as hardened blocks): laid out
-  again on these partitions' views from synthesis (run `plf-route-13`); its
-  final ECO and sign-off follow the route.
+- `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
+  FAIL (run `plf-route-13`, routed clean, and its final ECO, run
+  `plf-eco-6`). Clock slew: 12 registers of liveness bank 6, placed in the
+  channel under slices 0 and 1, see up to 273.2 ps at TT against 60 ps,
+  because their gated leaf runs 245 um of wire for a 30 um span. Hold: 3
+  endpoints miss at FF, -6.9 ps worst (a direct scan wire into a port
+  register clocked 64 ps later, and two liveness paths, one behind the slow
+  leaf). `levels` asks a passing pruner. Every other check passes, `ir`
+  included (2.41% and 2.50%): setup +14.1 ps, port skew 32.0 ps, power
+  132.2 mW. Flat timing across the levels passes at SS (setup +17.9 ps)
+  and fails at FF on the same three hold misses, with no path across a
+  partition's edge failing.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -51,30 +60,35 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
   (`eco/flat_gain.tcl`). Setup +7.2 ps, hold +10.0 ps.
 - `plf_pruner`: SIGNOFF OPEN on the base's `clocks` row alone (run
   `plf_pruner-stepping2-2`), 5 cells swapped (0.020%), setup +12.6 ps.
-- `plf`: to be made on the new base.
+- `plf`: the round changed no cell (run `plf-stepping2-7`). It fails as
+  the base does, on clock slew and the three hold misses, and stays open on
+  its `ir` 'tool:' rows (5.12% and 8.05% by sign-off's model, 1.42% and
+  0.78% by the own check).
 
-The last top signed off in every check but its `ir` 'tool:' rows is of the
-RTL before the mends: run `plf-eco-5`, tagged `base-1.0ghz-3`
-(`base-1.0ghz-2` marks run `plf-eco-4` and `base-1.0ghz` run `plf-eco-1`).
+No rollback tag marks the new base, since it is not signed off. The last
+top signed off in every check but its `ir` 'tool:' rows is of the RTL
+before the mends: run `plf-eco-5`, tagged `base-1.0ghz-3` (`base-1.0ghz-2`
+marks run `plf-eco-4` and `base-1.0ghz` run `plf-eco-1`).
 `runs/signoff.csv` holds the last recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +12.8 ps, slice +17.6 ps; hold: pruner +5.1 ps, slice +10.0 ps (FF); top: to be made | `plf_pruner-route-4`, `plf_slice-route-5` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +12.6 ps, slice +7.2 ps; hold as in the base; top: to be made | `plf_pruner-stepping2-2`, `plf_slice-stepping2-5` |
-| Port skew, partitions | 5% of the period (50 ps, 48.08 ps) | slice 33.2 ps, pruner 40.1 ps (SS) | `plf_slice-route-5`, `plf_pruner-route-4` |
-| Clock slew | 60 ps at TT | slice 35.7 ps; pruner 74.6 ps on 3 of 4,674 pins (open) | `plf_slice-route-5`, `plf_pruner-route-4` |
-| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 5 (0.020%) | `plf_slice-stepping2-5`, `plf_pruner-stepping2-2` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +12.8 ps, slice +17.6 ps, top +14.1 ps; hold: pruner +5.1 ps, slice +10.0 ps, top -6.9 ps (FF, 3 endpoints); flat: setup +17.9 ps, hold -6.9 ps | `plf_pruner-route-4`, `plf_slice-route-5`, `plf-eco-6` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +12.6 ps, slice +7.2 ps, top at its lockup latch; flat: setup +1.9 ps; hold as in the base | `plf_pruner-stepping2-2`, `plf_slice-stepping2-5`, `plf-stepping2-7` |
+| Port skew | 5% of the period (50 ps, 48.08 ps) | slice 33.2 ps, pruner 40.1 ps, top 32.0 ps (SS) | `plf_slice-route-5`, `plf_pruner-route-4`, `plf-eco-6` |
+| Clock slew | 60 ps at TT | slice 35.7 ps; pruner 74.6 ps on 3 of 4,674 pins; top 273.2 ps on 12 of 3,260 pins (both open) | `plf_slice-route-5`, `plf_pruner-route-4`, `plf-eco-6` |
+| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 5 (0.020%), top 0 | `plf_slice-stepping2-5`, `plf_pruner-stepping2-2`, `plf-stepping2-7` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
 | Fence decision to every partition | 4 cycles | 4 register stages in the RTL, not observed at the pins by the bench | |
 | Slice cells (synthesis, 96 entries) | about 19,000 | 21,952 | `plf_slice-route-5` |
 | Pruner cells (synthesis) | about 21,000 | 21,356 | `plf_pruner-route-4` |
-| Top cells of its own (synthesis) | about 12,000 | 20,052 | `plf-route-13` |
+| Top cells of its own (synthesis) | about 12,000 | 20,047 | `plf-route-13` |
 | Utilization, slice and pruner | 54% and 48% | 51.3% and 31.1% | own check on the final databases (`plf_slice-route-5`, `plf_pruner-route-4`) |
-| SLVT share | at most 28% (24% in the base) | base: 0.73% slice, 0.82% pruner; stepping: 0.74% slice, 0.84% pruner | own check, stepping from the rounds' logs |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner | signoff `ir` |
+| SLVT share | at most 28% (24% in the base) | base: 0.73% slice, 0.82% pruner, 1.20% top; stepping: 0.74% slice, 0.84% pruner, 1.20% top | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 2.41% VDD and 2.50% VSS in the base, 5.12% and 8.05% in the stepping by sign-off's model (own check 1.42% and 0.78%) | signoff `ir`, `make check-ir-stepping2` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-6` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | floorplan of the top |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, slice 30 and 19, pruner 29 and 18 (default draw) | signoff `mutants` |
@@ -153,10 +167,14 @@ Closed:
 
 Open, each with its reason (`signoff/pending` has the rows):
 
-- The top on the mended RTL: run `plf-route-13` is in detailed routing;
-  its final ECO, sign-off in both modes at every corner, the second
-  stepping and the project's own checks follow. The rollback tag for it
-  is not set yet.
+- The top's clock slew and hold (runs `plf-eco-6`, `plf-stepping2-7`):
+  liveness bank 6's registers sit in the channel under slices 0 and 1, 30
+  um from their gated leaf buffer, whose wire detours through M7 (245 um),
+  and the hold round, which swaps only flavours, cannot mend a direct scan
+  wire into a later-clocked port register. Both need a change before
+  routing (registers kept near their bank's gate, or a leaf rule like the
+  pruner's trial) and the top built again (about 3 h 30 min to a routed
+  final ECO). A routed metal ECO does not route in a session of its own.
 - Pruner clock slew in both revisions (run `plf_pruner-route-4`): three
   register clock pins see 74.6, 69.7 and 69.5 ps at TT against 60 ps. The
   tree builder left `g_arrival[0].u_queue.port_data_q[11]` on a level-4 net
@@ -173,18 +191,21 @@ Open, each with its reason (`signoff/pending` has the rows):
   change wait in `flow/next/plf_pruner/`, outside the build and CI.
   Adopting them remakes the pruner from synthesis (its configuration is a
   synthesis input) and, through the pruner's views, the top.
-- Top `ir` 'tool:' rows of the last top (run `plf-eco-5`): sign-off's
-  drop analysis puts each partition pin shape's current on one node and
-  reads 4.99% (VDD) and 7.85% (VSS) against 2.5%; the project's own check
-  (`make check-ir-plf`, `scripts/ir_spread.sh`) spreads the current along
-  the pins and reads 0.75% and 0.66%.
+- Top `ir` 'tool:' rows of the stepping: sign-off's drop analysis puts
+  each partition pin shape's current on one node and reads 5.12% (VDD) and
+  8.05% (VSS) against 2.5%, where the base of the same layout reads 2.41%
+  and 2.50% and passes; the project's own check (`make
+  check-ir-stepping2`, `scripts/ir_spread.sh`) spreads the current along
+  the pins and reads 1.42% and 0.78%. Why the two revisions differ so much
+  in sign-off's model was not examined.
 - The flat-timing gains of the slice's stepping
   (`eco/stepping2_gains_plf_slice.txt`) were set on an earlier layout and
   are larger than the present flat check asks; whether the new layout
   needs them was not checked apart.
 - The trunk swaps of the final ECO were chosen on the layout of run
-  `plf-eco-5`; the clock report of the new top shows the balance they
-  give there.
+  `plf-eco-5`. On the new top the clock report puts the slices within
+  8.4 ps of the top's registers at SS, and the pruner 23.8 ps after them
+  (its five delay buffers, three of them swapped).
 - Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
   `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) order some lists
   of database objects by their handles' text, where the order decides only
@@ -201,7 +222,7 @@ Open, each with its reason (`signoff/pending` has the rows):
   entries at 54% is 62 um tall and the pruner strip that routes is
   52.92 um tall.
 - Sizes over the estimates: slice 21,952 cells at the smallest accepted
-  table, top 20,052 against 12,000 (`signoff/pending`).
+  table, top 20,047 against 12,000 (`signoff/pending`).
 - Two mutants of the top's default draw survive, neither visible at the
   pins in a short run (`tb/README.rst`). The two-state bench cannot see the
   POISON index fault, because Verilator reads an out-of-range bit-select
