@@ -22,10 +22,12 @@ sign-off mode has, hence its setup figure).
   fail hold/func/FF: -0.006931 ns (at least 0), u_config_bus.irq_capture[2]$_SDFF_PN0_/QN to u_events2.hb_peer_capture[2]$_DFF_P_/SI; 3 of 7755 endpoints miss, by 0.01502 ns in all
   fail slew/func/TT: 273.2 ps (at most 60), u_liveness.count[808]$_SDFFE_PP0P_/CLK; 12 of 3260 pins over
 
-(the same in the shift mode). Every other check passes, ``ir`` included
-(2.41% on VDD and 2.50% on VSS, where every earlier top read 4.99% and
-7.85% with the same model), so the two 'tool:' rows of the base were
-removed.
+(the same in the shift mode), and ``levels`` (below). Every other check
+passes, ``ir`` too, but only because the pruner's power was left out:
+``ir`` read 2.41% on VDD and 2.50% on VSS and power 132.2 mW (macros
+123.4 mW), where the stepping of the same layout, with the pruner
+counted, reads 5.12%, 8.05% and 212.3 mW (macros 203.2 mW). The base's
+two 'tool:' rows therefore stay.
 
 Clock slew. The 12 pins are ``u_liveness.count[800]`` to ``[815]`` of
 liveness bank 6, placed in the channel under slices 0 and 1 at about
@@ -62,8 +64,8 @@ Worst setup, func, SS                          +14.1 ps
 Worst hold, func, FF                           -6.9 ps (3 endpoints)
 Port skew, SS                                  32.0 ps (limit 50 ps)
 Clock slew, worst (TT)                         273.2 ps on 12 of 3,260 pins
-Static IR drop                                 2.41% VDD, 2.50% VSS
-Power (workload)                               132.2 mW
+Static IR drop                                 2.41% VDD, 2.50% VSS (pruner left out)
+Power (workload)                               132.2 mW (pruner left out)
 Cell area                                      3,512 um2
 Mutants                                        28 of 30, 20 of 20
 =============================================  ==================
@@ -71,9 +73,12 @@ Mutants                                        28 of 30, 20 of 20
 ``levels`` failed as well: "plf_pruner: no run of its own has judged this
 GDS". The pruner's views, GDS included, were written again after its
 sign-off, when its final ECO was tried and dropped (record of run
-plf_pruner-route-4), and that run was FAIL. Its sign-off was run again on
-the present views afterwards; the check asks a PASS, so the top stays open
-on it while the pruner's clock slew row stands.
+plf_pruner-route-4), and that run was FAIL. With no run of its own on the
+present GDS, the pruner's power was not counted. Its sign-off was run
+again on the present views afterwards (``signoff run
+signoff/plf_pruner.toml --record``: SIGNOFF OPEN, clocks alone); the check
+asks a PASS, so the top stays open on it while the pruner's clock slew row
+stands. The top's sign-off was not run again this session.
 
 Own checks on this layout: flat timing across the levels (``make
 flat-timing``) passes at SS (setup +17.9 ps, hold +12.4 ps) and fails at

@@ -18,20 +18,20 @@ plf-base,wire_length_um,360921
 plf-stepping2,bench_cycles,10837
 plf-stepping2,bench_lookup_rate,4
 plf-stepping2,bench_request_rate,4
-plf-stepping2,cell_area_um2,3448.07
+plf-stepping2,cell_area_um2,3512.1
 plf-stepping2,core_area_um2,81083
 plf-stepping2,die_area_um2,81830.9
 plf-stepping2,eco_changed_pct,0
 plf-stepping2,excepted_endpoints,20
 plf-stepping2,exceptions,6
-plf-stepping2,hold_slack_ns,0.00246
+plf-stepping2,hold_slack_ns,-0.006931
 plf-stepping2,max_delays_ns,10.9615
 plf-stepping2,period_ns,0.9615
-plf-stepping2,power_mw,212.031
-plf-stepping2,setup_slack_ns,0.000238
-plf-stepping2,synth_cells,20127
-plf-stepping2,timed_endpoints,18042
-plf-stepping2,wire_length_um,333485
+plf-stepping2,power_mw,212.32
+plf-stepping2,setup_slack_ns,0
+plf-stepping2,synth_cells,20047
+plf-stepping2,timed_endpoints,18044
+plf-stepping2,wire_length_um,360921
 plf_pruner-base,bench_cycles,10837
 plf_pruner-base,bench_lookup_rate,4
 plf_pruner-base,bench_request_rate,4

@@ -45,9 +45,11 @@ Base revision, 1.0 GHz, on the mended RTL:
   because their gated leaf runs 245 um of wire for a 30 um span. Hold: 3
   endpoints miss at FF, -6.9 ps worst (a direct scan wire into a port
   register clocked 64 ps later, and two liveness paths, one behind the slow
-  leaf). `levels` asks a passing pruner. Every other check passes, `ir`
-  included (2.41% and 2.50%): setup +14.1 ps, port skew 32.0 ps, power
-  132.2 mW. Flat timing across the levels passes at SS (setup +17.9 ps)
+  leaf). `levels` failed because no run of the pruner's own had judged its
+  present GDS, so the pruner's power was left out: `ir` read 2.41% and
+  2.50% and passed, and power 132.2 mW, where the stepping with the
+  pruner counted reads 5.12% and 8.05% and 212.3 mW. Every other check
+  passes: setup +14.1 ps, port skew 32.0 ps. Flat timing across the levels passes at SS (setup +17.9 ps)
   and fails at FF on the same three hold misses, with no path across a
   partition's edge failing.
 
@@ -87,7 +89,7 @@ marks run `plf-eco-4` and `base-1.0ghz` run `plf-eco-1`).
 | Top cells of its own (synthesis) | about 12,000 | 20,047 | `plf-route-13` |
 | Utilization, slice and pruner | 54% and 48% | 51.3% and 31.1% | own check on the final databases (`plf_slice-route-5`, `plf_pruner-route-4`) |
 | SLVT share | at most 28% (24% in the base) | base: 0.73% slice, 0.82% pruner, 1.20% top; stepping: 0.74% slice, 0.84% pruner, 1.20% top | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 2.41% VDD and 2.50% VSS in the base, 5.12% and 8.05% in the stepping by sign-off's model (own check 1.42% and 0.78%) | signoff `ir`, `make check-ir-stepping2` |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 5.12% VDD and 8.05% VSS by sign-off's model in the stepping (own check 1.42% and 0.78%); the base's 2.41% and 2.50% leave the pruner's power out | signoff `ir`, `make check-ir-stepping2` |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-6` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | floorplan of the top |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
@@ -191,13 +193,16 @@ Open, each with its reason (`signoff/pending` has the rows):
   change wait in `flow/next/plf_pruner/`, outside the build and CI.
   Adopting them remakes the pruner from synthesis (its configuration is a
   synthesis input) and, through the pruner's views, the top.
-- Top `ir` 'tool:' rows of the stepping: sign-off's drop analysis puts
-  each partition pin shape's current on one node and reads 5.12% (VDD) and
-  8.05% (VSS) against 2.5%, where the base of the same layout reads 2.41%
-  and 2.50% and passes; the project's own check (`make
-  check-ir-stepping2`, `scripts/ir_spread.sh`) spreads the current along
-  the pins and reads 1.42% and 0.78%. Why the two revisions differ so much
-  in sign-off's model was not examined.
+- Top `ir` 'tool:' rows: sign-off's drop analysis puts each partition pin
+  shape's current on one node and reads 5.12% (VDD) and 8.05% (VSS)
+  against 2.5% in the stepping (run `plf-stepping2-7`); the project's own
+  check (`make check-ir-stepping2`, `scripts/ir_spread.sh`) spreads the
+  current along the pins and reads 1.42% and 0.78%. The base's run read
+  2.41% and 2.50% only because it left the pruner's power out (its
+  `levels` item), so its rows stay; the pruner's sign-off was run again on
+  its present GDS afterwards (OPEN on clocks), and the top's own
+  sign-off was not run again this session.
+- The own drop check was not run on the base (`make check-ir-plf`).
 - The flat-timing gains of the slice's stepping
   (`eco/stepping2_gains_plf_slice.txt`) were set on an earlier layout and
   are larger than the present flat check asks; whether the new layout
