@@ -23,10 +23,11 @@ written while a revive of the same peer waits now refuses that revive, a
 fabric reset clears the pruner's group word staging register, and a
 `POISON` free of an entry number beyond the table changes nothing. Each has
 a test that fails on the RTL before the mends (`tb/README.rst`). They change
-the netlist function of every level, so every level is being laid out again
+the netlist function of every level, so every level was laid out again
 from synthesis on the same floorplans. Only `SIGNOFF PASS` from the
-`signoff` command is sign-off. The figures come from the runs named, and
-each run's record gives its commit.
+`signoff` command is sign-off. The figures come from the runs named, whose
+records and `runs/signoff.csv` are at commit 6ec2c0f, and each record gives
+the commit that the run used.
 
 Base revision, 1.0 GHz, on the mended RTL:
 
@@ -49,9 +50,9 @@ Base revision, 1.0 GHz, on the mended RTL:
   present GDS, so the pruner's power was left out: `ir` read 2.41% and
   2.50% and passed, and power 132.2 mW, where the stepping with the
   pruner counted reads 5.12% and 8.05% and 212.3 mW. Every other check
-  passes: setup +14.1 ps, port skew 32.0 ps. Flat timing across the levels passes at SS (setup +17.9 ps)
-  and fails at FF on the same three hold misses, with no path across a
-  partition's edge failing.
+  passes: setup +14.1 ps, port skew 32.0 ps. Flat timing across the
+  levels passes at SS (setup +17.9 ps) and fails at FF on the same three
+  hold misses, with no path across a partition's edge failing.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -60,8 +61,9 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 - `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-5`), 5 cells swapped
   (0.020%): 2 in the setup round and 3 in the flat-timing gain round
   (`eco/flat_gain.tcl`). Setup +7.2 ps, hold +10.0 ps.
-- `plf_pruner`: SIGNOFF OPEN on the base's `clocks` row alone (run
-  `plf_pruner-stepping2-2`), 5 cells swapped (0.020%), setup +12.6 ps.
+- `plf_pruner`: 5 cells swapped (0.020%), setup +12.6 ps (run
+  `plf_pruner-stepping2-2`). Its run says SIGNOFF FAIL on the base's clock
+  slew alone, which became a pending row of the stepping after it.
 - `plf`: the round changed no cell (run `plf-stepping2-7`). It fails as
   the base does, on clock slew and the three hold misses, and stays open on
   its `ir` 'tool:' rows (5.12% and 8.05% by sign-off's model, 1.42% and
