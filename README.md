@@ -162,9 +162,12 @@ Closed:
 - The slice on the mended RTL, signed off in both revisions (runs
   `plf_slice-route-5`, `plf_slice-stepping2-5`).
 - Make targets for the top's hand-off views of both revisions (`make
-  views-plf`, `make views-stepping2-plf`), run from `make signoff`. They
-  have been run only on a small design of the flow's examples, since the
-  top's databases are being made again.
+  views-plf`, `make views-stepping2-plf`), run from `make signoff`. `make
+  views-plf` and `make views-stepping2-plf` wrote all nine files from
+  the databases of runs `plf-eco-6` and `plf-stepping2-7` (LEF, GDS,
+  netlist, SPEF, a Liberty view a corner, and the functional and shift
+  constraints, with clk at 1000 and 961.5 ps in the functional files);
+  nothing has read them back in an integrator's tool.
 - The final ECO's list of swaps chosen for the layout of run `plf-eco-5`
   (commit 8a6479f) is kept in `eco/retired/`, outside the build and CI;
   `flow/plf_eco/eco_swaps.txt` keeps only the trunk swaps.
