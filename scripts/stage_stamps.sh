@@ -22,11 +22,22 @@ stages=(1 2 3 4 5 6 7)
 # The top has no views stage; its final ECO (flow/top_eco.mk) runs each time
 [ "$level" = plf ] && stages=(1 2 3 4 5 6)
 
+# List the level's RTL files as its configuration gives them
+rtl_files() {
+  local list
+  list=$(make -s --no-print-directory -f "$root/flow/$level/config.mk" \
+    -f <(printf 'plf-print-rtl:\n\t@echo $(VERILOG_FILES)\n') plf-print-rtl) || {
+    echo "stage_stamps: cannot read VERILOG_FILES of $level" >&2; exit 1; }
+  [ -n "$list" ] || { echo "stage_stamps: $level has no VERILOG_FILES" >&2; exit 1; }
+  echo "$list"
+}
+
 # List the inputs of each stage
 inputs() {
   case $1 in
     1)
-      ls "$root"/rtl/*.sv "$root"/rtl/*/*.sv
+      # The RTL files that the level's synthesis reads (VERILOG_FILES)
+      rtl_files
       echo "$root/flow/common.mk" "$root/flow/$level/config.mk"
       echo "$root/constraints/$level.sdc" "$root/flow/common/synth.tcl"
       if [ "$level" = plf ]; then

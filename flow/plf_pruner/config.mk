@@ -35,3 +35,13 @@ export PLF_SLICE_PITCH = 146.4
 # clock, so its chains need no lockup latches.
 export POST_GLOBAL_PLACE_TCL = $(PLF_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+
+# Clock tree. A register that the tree builder left on a branch net, or more
+# than a cluster's diameter and three times the leaf's median distance from
+# its leaf buffer, moves to the nearest leaf buffer of its own clock before
+# the common repair. A leaf takes at most two such registers over the ten
+# that it was built for.
+export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
+export PLF_CLOCK_REHOME_REACH = $(CTS_CLUSTER_DIAMETER)
+export PLF_CLOCK_REHOME_RATIO = 3
+export PLF_CLOCK_REHOME_EXTRA = 2
