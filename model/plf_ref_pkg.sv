@@ -335,10 +335,15 @@ package plf_ref_pkg;
       state[p].change(lo, hi, pack(0, epoch[p]));
     endfunction
 
-    // Take back a passed revive that a later fence of its peer refuses
-    function void refuse_revive(int p);
+    // Take back a passed revive that was never decided
+    function void withdraw_revive(int p);
       state[p].drop_latest();
       dead[p] = 1;
+    endfunction
+
+    // Take back a passed revive that a later fence of its peer refuses
+    function void refuse_revive(int p);
+      withdraw_revive(p);
       refuse_irq = 1;
       refused_peer = 6'(p);
     endfunction
@@ -1257,6 +1262,10 @@ package plf_ref_pkg;
     longint revive_settled;
     int revive_peer;
     longint revive_written;
+    int waiting_peer;
+    bit waiting_refused;
+    bit waiting_irq_before;
+    logic [5:0] waiting_refused_before;
     int contested_peer;
     longint contested_fence;
 
@@ -1281,6 +1290,10 @@ package plf_ref_pkg;
       revive_settled = at;
       revive_peer = -1;
       revive_written = at;
+      waiting_peer = -1;
+      waiting_refused = 0;
+      waiting_irq_before = 0;
+      waiting_refused_before = 0;
       contested_peer = -1;
       contested_fence = at;
     endfunction
@@ -1309,6 +1322,7 @@ package plf_ref_pkg;
     function void command(logic [31:0] data, longint at);
       int p = int'(data[5:0]);
       int outcome;
+      bit must_refuse = 0;
       if (data[8] && data[9])
         return;
       if (contested_peer >= 0)
@@ -1321,6 +1335,7 @@ package plf_ref_pkg;
         // cannot tell the decision cycle, so the bench resolves the outcome from the epoch.
         if (at <= revive_written + REVIVE_EARLIEST) begin
           fence.refuse_revive(p);
+          waiting_refused = 1;
         end else begin
           contested_peer = p;
           contested_fence = at;
@@ -1333,17 +1348,42 @@ package plf_ref_pkg;
       end
       if (!data[9])
         return;
-      if (at < revive_settled)
-        fail($sformatf("bench issued a revive of peer %0d while another one can be pending", p));
+
+      // Replace the waiting revive. Written before the earliest decision cycle, the new request undoes the old one.
+      // Later in the window the old one may already be decided, which the model accepts only where both orders end
+      // in the same state.
+      if (at < revive_settled && waiting_peer >= 0) begin
+        if (at < revive_written + REVIVE_EARLIEST) begin
+          if (waiting_refused) begin
+            fence.refuse_irq = waiting_irq_before;
+            fence.refused_peer = waiting_refused_before;
+          end else begin
+            fence.withdraw_revive(waiting_peer);
+          end
+        end else if (waiting_refused) begin
+          must_refuse = 1;
+        end else begin
+          fail($sformatf("bench issued a revive of peer %0d while the revive of peer %0d can pass or be replaced", p,
+                         waiting_peer));
+        end
+      end
+
       revive_settled = at + REVIVE_DELAY + fence.queued_kills(at);
       outcome = revive_outcome(p, at + REVIVE_DELAY);
       if (outcome < 0)
         fail($sformatf("bench issued a revive of peer %0d whose outcome is not certain", p));
+      if (must_refuse && outcome == 1)
+        fail($sformatf("bench issued a revive of peer %0d that passes while the refusal of peer %0d can be pending", p,
+                       waiting_peer));
+      waiting_peer = p;
+      waiting_refused = outcome != 1;
+      waiting_irq_before = fence.refuse_irq;
+      waiting_refused_before = fence.refused_peer;
+      revive_written = at;
       revive_peer = -1;
       if (outcome == 1) begin
         fence.revive(p, at + 1, revive_settled);
         revive_peer = p;
-        revive_written = at;
       end else begin
         fence.refuse_irq = 1;
         fence.refused_peer = 6'(p);
@@ -1358,11 +1398,14 @@ package plf_ref_pkg;
         return;
       end
       contested_peer = -1;
-      if (refused)
+      if (refused) begin
         fence.refuse_revive(p);
-      else
+        waiting_refused = 1;
+      end else begin
+        waiting_peer = -1;
         kill(p, contested_fence + 1, contested_fence + 14 > revive_settled + 14 ? contested_fence + 14 :
                                                                                  revive_settled + 14);
+      end
     endfunction
 
     function void set_entries(int count);
@@ -1472,8 +1515,10 @@ package plf_ref_pkg;
         REG_IRQ_STATUS: begin
           if (data[0])
             fence.death_irq = 0;
-          if (data[1])
+          if (data[1]) begin
             fence.refuse_irq = 0;
+            waiting_irq_before = 0;
+          end
         end
         REG_IRQ_ENABLE: irq_enable = data[6:0];
         default: begin

@@ -3081,6 +3081,143 @@ module plf_tb;
     check_registers("after the fences around revives");
   endtask
 
+  // Second revive, of a live peer, written around the decision of a waiting revive whose peer was fenced after it
+  task automatic run_revive_second();
+    int first_offset = 6;
+    int last_offset = 40;
+    int trials = last_offset - first_offset + 1;
+    int other = PEERS - 1;
+    int replaced_last = -1;
+    int decided_first = -1;
+    int replaced_after_decision = 0;
+    int previous_offset = first_offset - 1;
+    bring_up(0);
+    wait_holdoff();
+
+    note($sformatf("fence peers 0 to %0d and wait out the quiet time", trials - 1));
+    for (int p = 0; p < trials; p++)
+      fence(p);
+    wait_cycles(200);
+    for (int p = 0; p < trials; p++)
+      while (unit.revive_outcome(p, cycle + REVIVE_DELAY) != 1)
+        wait_cycles(16);
+    check_registers("after the fences");
+
+    for (int gap = 0; gap < trials; gap++) begin
+      int p = gap;
+      int word = p / 8;
+      int field = 4 * (p % 8);
+      logic [3:0] epoch_before = unit.fence.epoch[p];
+      int revive_id;
+      int fence_id;
+      int second_id;
+      int fence_offset;
+      int offset;
+      int first_refused = -1;
+      bit replaced;
+      string outcome;
+      longint poll_start;
+      logic [31:0] data;
+      logic [31:0] dead_word;
+      logic [31:0] irq;
+      logic [31:0] status;
+
+      // Revive the peer and fence it in the next transfer
+      while (cycle <= unit.revive_settled + 4)
+        @(negedge clk);
+      ahb_write({16'h0, REG_IRQ_STATUS}, 32'h3);
+      revive_id = ahb_post({16'h0, REG_COMMAND}, 1'b1, 32'h200 | 32'(p));
+      ahb_wait(revive_id);
+      fence_id = ahb_post({16'h0, REG_COMMAND}, 1'b1, 32'h100 | 32'(p));
+
+      // Space the second revive by one transfer to another slave for the offset of one idle cycle
+      if (gap == 1)
+        void'(ahb_post({16'h0, REG_ID}, 1'b0, 0, 3'd2, 1'b0, 1'b0));
+      if (gap > 1) begin
+        ahb_wait(fence_id);
+        wait_cycles(gap - 2);
+      end
+      second_id = ahb_post({16'h0, REG_COMMAND}, 1'b1, 32'h200 | 32'(other));
+      ahb_wait(second_id);
+      fence_offset = int'(xfer[fence_id].finish - xfer[revive_id].finish);
+      offset = int'(xfer[second_id].finish - xfer[revive_id].finish);
+      xfer.delete(revive_id);
+      xfer.delete(fence_id);
+      xfer.delete(second_id);
+      check(fence_offset <= REVIVE_EARLIEST,
+            $sformatf("fence written %0d cycles after the revive, too late to refuse it for certain", fence_offset));
+      check(offset == previous_offset + 1, $sformatf("second revive written %0d cycles after the first, %0d before",
+                                                     offset, previous_offset));
+      previous_offset = offset;
+
+      // Poll for the first refusal to learn which revive was decided first
+      poll_start = cycle;
+      do begin
+        ahb_read({16'h0, REG_IRQ_STATUS}, irq);
+      end while (!irq[1] && cycle < poll_start + 100);
+      if (irq[1]) begin
+        ahb_read({16'h0, REG_CMD_STATUS}, status);
+        first_refused = int'(status[13:8]);
+      end else begin
+        fail($sformatf("offset %0d: no revive refused within 100 cycles of the second revive", offset));
+      end
+      replaced = first_refused != p;
+      if (first_refused >= 0 && first_refused != p && first_refused != other)
+        fail($sformatf("offset %0d: first refused revive is of peer %0d, expected %0d or %0d", offset, first_refused, p,
+                       other));
+
+      // Check the outcome against the rule, and against the model only where the rule holds
+      wait_until(unit.revive_settled + 30);
+      ahb_read({16'h0, REG_DEAD_LO + 16'(4 * (p / 32))}, dead_word);
+      ahb_read({16'h0, REG_EPOCH + 16'(4 * word)}, data);
+      ahb_read({16'h0, REG_IRQ_STATUS}, irq);
+      ahb_read({16'h0, REG_CMD_STATUS}, status);
+      if (replaced)
+        outcome = "revive replaced";
+      else
+        outcome = "revive refused first";
+      note({$sformatf("fence %0d and second revive %0d cycles after the revive of peer %0d: %s, ", fence_offset, offset,
+                      p, outcome),
+            $sformatf("DEAD bit %0d, epoch %0d, IRQ_STATUS 0x%02h, CMD_STATUS 0x%04h", dead_word[p % 32],
+                      data[field +: 4], irq, status)});
+      if (!dead_word[p % 32] || data[field +: 4] != epoch_before || irq[1:0] != 2'b10 || status[13:8] != 6'(other) ||
+          status[0])
+        fail({$sformatf("offset %0d: peer %0d fenced after its revive must stay dead with epoch %0d, ", offset, p,
+                        epoch_before),
+              $sformatf("and the revive of peer %0d must be refused last, but DEAD bit %0d, epoch %0d, ", other,
+                        dead_word[p % 32], data[field +: 4]),
+              $sformatf("IRQ_STATUS 0x%02h, CMD_STATUS 0x%04h", irq, status)});
+      else begin
+        ahb_expect({16'h0, REG_DEAD_LO + 16'(4 * (p / 32))}, unit.dead_vector() >> (32 * (p / 32)),
+                   32'h1 << (p % 32), "model DEAD bit");
+        ahb_expect({16'h0, REG_EPOCH + 16'(4 * word)}, unit.epoch_word(word), 32'hF << field, "model epoch");
+        ahb_check({16'h0, REG_IRQ_STATUS});
+        ahb_check({16'h0, REG_CMD_STATUS});
+      end
+
+      // Track where the waiting revive stops being replaced
+      if (replaced) begin
+        replaced_last = offset;
+        if (decided_first >= 0)
+          replaced_after_decision++;
+      end else if (decided_first < 0) begin
+        decided_first = offset;
+      end
+    end
+
+    note($sformatf("revive replaced up to offset %0d, decided before the second revive from offset %0d",
+                   replaced_last, decided_first));
+    if (decided_first < 0)
+      fail("the waiting revive was not decided inside the sweep");
+    else
+      check(decided_first >= REVIVE_EARLIEST,
+            $sformatf("a revive was decided before a second revive written %0d cycles after it", decided_first));
+    check(replaced_after_decision == 0,
+          "a revive was replaced after a closer second revive had come after its decision");
+    wait_cycles(100);
+    check_registers("after the second revives");
+  endtask
+
   // Fabric reset alone in mid-traffic
   task automatic run_resets_fabric();
     int in_flight[$];
@@ -3458,6 +3595,7 @@ module plf_tb;
       "config_ahb": run_config_ahb();
       "liveness": run_liveness();
       "revive_fence": run_revive_fence();
+      "revive_second": run_revive_second();
       "resets_fabric": run_resets_fabric();
       "resets_reference": run_resets_reference();
       "drain": run_drain();

@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_SEED ?= 1
 BENCH_RUNS := workload fence_races responses retire_ecc pruner_lookups reductions config_ahb liveness revive_fence \
-  resets_fabric resets_reference drain random
+  revive_second resets_fabric resets_reference drain random
 BENCH_FILES := rtl/plf_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/pruner/*.sv) \
   $(wildcard rtl/top/*.sv) $(wildcard tb/models/*.v) $(wildcard model/*.sv) $(wildcard tb/*.sv)
 

@@ -61,6 +61,7 @@ module plf_sequencer
   logic                          revive_exec;
   logic                          revive_pass;
   logic                          revive_fenced;
+  logic                          exec_revive_fenced;
   logic                          fence_meets_revive;
   logic [PEERS-1:0]              revive_clear;
   logic [PEER_W-1:0]             death_peer;
@@ -124,8 +125,10 @@ module plf_sequencer
   // A fence of the waiting revive's peer, written after the revive request,
   // refuses the revive, in every cycle up to and including the one in which
   // the revive is decided. A fence of a dead peer is dropped from the pending
-  // deaths, so it is kept here: a flag up to the grant cycle, and the fence
-  // itself in the execute cycle.
+  // deaths, so it is kept here: a flag up to the grant cycle, a copy taken
+  // with the grant, and the fence itself in the execute cycle. The copy goes
+  // with the granted revive, because a new revive request in the grant cycle
+  // clears the flag.
   always_ff @(posedge clk) begin
     if (!local_rst_n || revive_valid) begin
       revive_fenced <= 1'b0;
@@ -205,8 +208,10 @@ module plf_sequencer
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       exec_revive_peer <= '0;
+      exec_revive_fenced <= 1'b0;
     end else if (grant[PEERS]) begin
       exec_revive_peer <= revive_peer;
+      exec_revive_fenced <= revive_fenced | (fence_valid & (fence_peer == revive_peer));
     end
   end
 
@@ -216,7 +221,7 @@ module plf_sequencer
   assign revive_exec = grant_q[PEERS];
   assign fence_meets_revive = fence_valid & (fence_peer == exec_revive_peer);
   assign revive_pass = revive_exec & revive_dead_q & ~revive_undrained_q & revive_quiet_q & ~revive_hit_q
-                     & ~revive_fenced & ~fence_meets_revive;
+                     & ~exec_revive_fenced & ~fence_meets_revive;
 
   always_comb begin
     revive_clear = '0;
