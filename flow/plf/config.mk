@@ -66,6 +66,8 @@ export PLF_REGISTER_ROWS = 4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PLF_LEVEL_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PLF_LEVEL_DIR)/route_gate.tcl
+# Hold is repaired at global route up to this margin (route_gate.tcl)
+export PLF_ROUTE_HOLD_MARGIN = 15
 
 # The detailed router is held to M7 before it starts, because it took M8 for
 # 40 um of signal wire in a trial, where the top has only supply.
@@ -93,6 +95,9 @@ export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
 # leaves of their own, each over at most PLF_PORT_LEAF_SPAN um square.
 # Sign-off allows 30 ps from the mean.
 export PLF_LEAF_REACH = 60
+# A leaf buffer more than PLF_LEAF_CENTRE um from the centre of its
+# registers moves there first (cts_leaf_centre.tcl).
+export PLF_LEAF_CENTRE = 10
 export PLF_LEAF_REPEATER = BUFx4_ASAP7_75t_R
 export PLF_PORT_SKEW_TARGET = 20
 export PLF_PORT_LEAF_SPAN = 40

@@ -251,6 +251,7 @@ utl::info FLW 909 "$rehung lockup latches on the lockup leaves of the partitions
 # buffer at x = 386 um clocked registers from x = 355 to 488 um, and its far
 # end was at 89.4 ps against the 60 ps slew limit (u_spine.upd_epoch[15],
 # run plf-route-5). The trunk is left as it is.
+source [file join [file dirname [info script]] cts_leaf_centre.tcl]
 set ::plf_leaf_skip_nets [concat $::plf_trunk $::plf_lockup_nets]
 source $::env(PLF_COMMON)/clock_leaf_repeaters.tcl
 

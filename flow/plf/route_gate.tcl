@@ -43,8 +43,10 @@ unset_case_analysis $scan_controls
 # flow's repair ends above its hold margin, but it keeps 40 ps of setup
 # margin, and the incremental route of its buffers' nets took two partition
 # inputs (u_slice1/xb_rsp_hdr[39] and [68]) 1.2 and 0.7 ps below zero at
-# the fast corner in a trial.
-set hold_margin 3
+# the fast corner in a trial. The margin is PLF_ROUTE_HOLD_MARGIN, because
+# detailed routing then took up to 11.7 ps more (run plf-eco-6: +4.8 ps at
+# global route, -6.9 ps at sign-off on a direct scan wire).
+set hold_margin $::env(PLF_ROUTE_HOLD_MARGIN)
 if {[sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
