@@ -89,18 +89,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # rule of triple width and double spacing.
 export PRE_CTS_TCL = $(PLF_LEVEL_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
-# The repair script also puts a repeater halfway along a leaf that reaches a
-# register more than PLF_LEAF_REACH um away, and moves port
+# The repair script also moves each leaf buffer that stands more than half
+# a cluster's diameter from its registers to their centre, puts a repeater
+# halfway along a leaf that reaches a register more than PLF_LEAF_REACH um
+# away, and moves port
 # registers clocked more than PLF_PORT_SKEW_TARGET ps from their mean onto
-# leaves of their own, each over at most PLF_PORT_LEAF_SPAN um square.
+# leaves of their own, each over at most PLF_PORT_LEAF_SPAN um square and
+# PLF_PORT_LEAF_LOADS registers.
 # Sign-off allows 30 ps from the mean.
 export PLF_LEAF_REACH = 60
-# A leaf buffer more than PLF_LEAF_CENTRE um from the centre of its
-# registers moves there first (cts_leaf_centre.tcl).
-export PLF_LEAF_CENTRE = 10
 export PLF_LEAF_REPEATER = BUFx4_ASAP7_75t_R
 export PLF_PORT_SKEW_TARGET = 20
 export PLF_PORT_LEAF_SPAN = 40
+export PLF_PORT_LEAF_LOADS = 16
 # The scan lockup latches at the partitions take their clock from a lockup
 # leaf of PLF_LOCKUP_DELAY buffers behind the partition's trunk leaf.
 export PLF_LOCKUP_DELAY = 5

@@ -251,8 +251,8 @@ utl::info FLW 909 "$rehung lockup latches on the lockup leaves of the partitions
 # buffer at x = 386 um clocked registers from x = 355 to 488 um, and its far
 # end was at 89.4 ps against the 60 ps slew limit (u_spine.upd_epoch[15],
 # run plf-route-5). The trunk is left as it is.
-source [file join [file dirname [info script]] cts_leaf_centre.tcl]
 set ::plf_leaf_skip_nets [concat $::plf_trunk $::plf_lockup_nets]
+source $::env(PLF_COMMON)/clock_leaf_centre.tcl
 source $::env(PLF_COMMON)/clock_leaf_repeaters.tcl
 
 # Read the constraints again with the tree built, so that the port budgets
@@ -483,6 +483,34 @@ dict for {group iterms} $groups {
   }
 }
 
+# Halve a square across its longer side while it holds more than
+# PLF_PORT_LEAF_LOADS registers. One BUFx12 leaf over 44 AHB port registers
+# gave them 73.6 ps of clock slew at the slow corner on global-route
+# parasitics (trial on the RTL of commit c7bbd24).
+set load_limit $::env(PLF_PORT_LEAF_LOADS)
+set pending {}
+dict for {cluster iterms} $clusters {
+  lappend pending [list $cluster $iterms]
+}
+set clusters [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry cluster iterms
+  if {[llength $iterms] <= $load_limit} {
+    dict set clusters $cluster $iterms
+    continue
+  }
+  set points [lmap iterm $iterms {concat [list $iterm] [plf_pin_position $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  lappend pending [list ${cluster}_0 [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]] \
+    [list ${cluster}_1 [lmap point [lrange $points $half end] {lindex $point 0}]]
+}
+
 # Give each cluster a leaf buffer at its centre, fed from the nearest tap
 # that leaves room for the leaf, and delay buffers in front of the leaf up
 # to the mean. A tap that is earlier costs as much as half a micron for
@@ -500,32 +528,59 @@ dict for {cluster iterms} $clusters {
   }
   set x [expr {$sum_x / [llength $iterms]}]
   set y [expr {$sum_y / [llength $iterms]}]
-  set tap_net ""
-  set best 0
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y tap_arrival
-    set gap [expr {$port_reference - $leaf_allowance - $tap_arrival}]
-    if {$gap < 0} {
-      continue
+  # Take an earlier tap and try again while the leaf comes out later than
+  # the target. The leaf's own wire and load cost more than the allowance
+  # where the nearest early tap is far: the AHB registers at the west edge
+  # hung on a leaf 59 ps after the mean (trial on commit c7bbd24).
+  set old_nets [lmap iterm $iterms {$iterm getNet}]
+  set allowance $leaf_allowance
+  set leaf_name clock_port_leaf_[string map {[ _ ] _ . _} $cluster]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set tap_net ""
+    set best 0
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y tap_arrival
+      set gap [expr {$port_reference - $allowance - $tap_arrival}]
+      if {$gap < 0} {
+        continue
+      }
+      set cost [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu + 0.5 * $gap}]
+      if {$tap_net eq "" || $cost < $best} {
+        set tap_net $net
+        set best $cost
+      }
     }
-    set cost [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu + 0.5 * $gap}]
-    if {$tap_net eq "" || $cost < $best} {
-      set tap_net $net
-      set best $cost
+    if {$tap_net eq ""} {
+      break
     }
+    set leaf_net [plf_trunk_buffer $leaf_name $tap_net $x $y]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    estimate_parasitics -placement
+    set arrival [tcl::mathfunc::max {*}[lmap iterm $iterms {
+      get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
+    if {$arrival <= $port_reference + $::env(PLF_PORT_SKEW_TARGET) || $attempt == 3} {
+      break
+    }
+    utl::info FLW 925 [format "%s: the leaf from %s comes out at %.1f ps against the mean %.1f ps; an earlier tap is tried." \
+      $cluster [$tap_net getName] $arrival $port_reference]
+    foreach iterm $iterms old_net $old_nets {
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    set ::plf_trunk [lrange $::plf_trunk 0 end-1]
+    odb::dbInst_destroy [$block findInst $leaf_name]
+    odb::dbNet_destroy $leaf_net
+    set tap_net ""
+    set allowance [expr {$allowance + $arrival - $port_reference}]
   }
   if {$tap_net eq ""} {
     utl::warn FLW 976 "No tap of the register tree is early enough for $cluster; its registers stay."
     continue
   }
-  set leaf_name clock_port_leaf_[string map {[ _ ] _ . _} $cluster]
-  set leaf_net [plf_trunk_buffer $leaf_name $tap_net $x $y]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $leaf_net
-  }
   incr moved_registers [llength $iterms]
-  estimate_parasitics -placement
   set leaf [$block findInst $leaf_name]
   set added 0
   while {1} {

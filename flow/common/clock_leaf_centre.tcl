@@ -1,18 +1,23 @@
 # Clock leaf centring
 
 # The tree builder places a leaf buffer on its H-tree, not among the
-# registers that it drives, and a gated leaf of the liveness banks stood up
-# to 38 um from all of its registers. In the channel under the slices such a
-# leaf was routed through M6 and M7 for 245 um, and its registers saw
-# 273.2 ps of clock slew at the typical corner against the limit of 60 ps
-# (run plf-eco-6). Every leaf buffer that lies more than PLF_LEAF_CENTRE um
-# from the centre of its registers moves to that centre, with the dummy
-# loads beside it. The longer wire is then on the net above, which a
-# BUFx12 drives into a few buffer inputs.
+# registers that it drives. A gated leaf of the top's liveness banks stood
+# 31 um from all of its registers and was routed through M6 and M7 for
+# 245 um, so its registers saw 273.2 ps of clock slew at the typical corner
+# against the limit of 60 ps (run plf-eco-6). A leaf of a pruner bank's read
+# clock stood 33 to 37 um from its ten registers and gave them 95.7 ps
+# (run plf_pruner-route-5). Every leaf buffer that lies more than half a
+# cluster's diameter (CTS_CLUSTER_DIAMETER) from the centre of its
+# registers moves to that centre, with the dummy loads beside it. The
+# longer wire is then on the net above, which a BUFx12 drives into a few
+# buffer inputs. Nets named in ::plf_leaf_skip_nets are left as they are,
+# and the caller legalizes the placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set centre_limit [expr {$::env(PLF_LEAF_CENTRE) * $dbu}]
-set skip_nets [concat $::plf_trunk $::plf_lockup_nets]
+set centre_limit [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu / 2}]
+if {![info exists ::plf_leaf_skip_nets]} {
+  set ::plf_leaf_skip_nets {}
+}
 
 proc plf_centre {inst} {
   set box [$inst getBBox]
@@ -21,7 +26,7 @@ proc plf_centre {inst} {
 
 set moved 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net in $skip_nets} {
+  if {[$net getSigType] ne "CLOCK" || $net in $::plf_leaf_skip_nets} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -77,4 +82,5 @@ foreach net [$block getNets] {
     [$buffer getName] [expr {double($offset) / $dbu}] [llength $registers]]
   incr moved
 }
-utl::info FLW 927 "$moved clock leaf buffers moved to the centre of their registers, more than $::env(PLF_LEAF_CENTRE) um away."
+utl::info FLW 927 [format "%d clock leaf buffers moved to the centre of their registers, more than %.1f um away." \
+  $moved [expr {$::env(CTS_CLUSTER_DIAMETER) / 2.0}]]
