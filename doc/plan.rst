@@ -401,7 +401,13 @@ moves to a leaf of its own, fed from a nearby net of the register tree that
 is early enough, with delay buffers up to the mean. A register behind a
 clock gate never moves. Up to commit 0a23492 the repair measured them
 against the port registers' own mean, which lay 17.5 ps after the mean of
-all registers in run plf-route-9.
+all registers in run plf-route-9. A port leaf serves at most 16 registers
+of one 40 um square, since one BUFx12 over 44 AHB registers gave them
+73.6 ps of clock slew at the slow corner on global-route parasitics. A
+leaf that comes out more than 20 ps after the mean is built again from an
+earlier tap, because the wire from a distant tap costs more than the 25 ps
+that the choice allows for (the AHB leaves at the west edge came out 59 ps
+late).
 
 The scan lockup latches at the partitions take their clock from a lockup
 leaf of each partition: five delay buffers behind the partition's trunk
@@ -422,6 +428,19 @@ its latency changes by one buffer. Leaves of the slice's gated response
 clocks reached single flops 70 to 95 um away (64.9 ps of clock slew against
 60 ps, run plf_slice-route-2), and a leaf of the top's register tree ran
 133 um along the channel's register band (89.4 ps, run plf-route-5).
+
+The tree builder places a leaf buffer at a point of its H-tree, not among
+its registers. At the top and in the pruner, each leaf buffer that stands
+more than half a cluster's diameter (10 um) from the centre of its
+registers moves to that centre before the repeaters above are placed
+(``flow/common/clock_leaf_centre.tcl``). A liveness leaf 31 um from all of
+its registers was routed through M6 and M7 for 245 um (273.2 ps of clock
+slew, run plf-eco-6), and a pruner bank's read leaf 35 um from its ten
+registers gave 95.7 ps (run plf_pruner-route-5). The pruner then moves a
+register that stays on a branch net, or more than 20 um and three times
+its leaf's median from its leaf buffer, to the nearest leaf buffer of its
+own clock and gate (``flow/plf_pruner/cts_repair.tcl``). The slice keeps
+its tree as built.
 
 The slice's leaf repeaters are BUFx4 of R flavour while its tree is built,
 and a final ECO on the routed slice swaps them to the L flavour

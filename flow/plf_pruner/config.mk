@@ -42,6 +42,16 @@ export PLACE_DENSITY = 0.60
 # the common repair. A leaf takes at most two such registers over the ten
 # that it was built for.
 export POST_CTS_TCL = $(PLF_LEVEL_DIR)/cts_repair.tcl
+# A register or clock gate more than PLF_LEAF_REACH um from its clock driver
+# moves behind a repeater halfway along the wire. The access clock gate of
+# the configuration port stood 107 um from its leaf buffer, with 125 ps of
+# clock slew at TT, and clocked its registers so late that inputs missed
+# hold at FF (run plf_pruner-route-6).
+export PLF_LEAF_REACH = 60
+export PLF_LEAF_REPEATER = BUFx4_ASAP7_75t_L
+# Hold is repaired up to 20 ps, because the flow's 10 ps at global route
+# ended at -4.1 ps in sign-off (run plf_pruner-route-6).
+export HOLD_SLACK_MARGIN = 20
 export PLF_CLOCK_REHOME_REACH = $(CTS_CLUSTER_DIAMETER)
 export PLF_CLOCK_REHOME_RATIO = 3
 export PLF_CLOCK_REHOME_EXTRA = 2

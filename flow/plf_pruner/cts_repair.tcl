@@ -75,9 +75,11 @@ proc cell_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Move each leaf buffer to the centre of its registers first, so that the
-# median distances below are those of the final leaves
+# Move each leaf buffer to the centre of its registers, and put a repeater
+# on each wire that reaches a register or clock gate over PLF_LEAF_REACH um,
+# first, so that the distances below are those of the final leaves
 source $::env(PLF_COMMON)/clock_leaf_centre.tcl
+source $::env(PLF_COMMON)/clock_leaf_repeaters.tcl
 
 # Sort the clock nets by name, so that the result repeats
 set clock_nets {}
