@@ -57,10 +57,10 @@ PLF_VIEW_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/views.tcl
 # steps then run on it. A
 # level takes it with PLF_FINAL_VARIANT_LEVEL = eco. The slice needs it,
 # because a port register behind an R repeater lies 49 ps from the mean
-# arrival, against 48 ps at the second stepping's period. The pruner has
-# room, and ends on its base variant.
+# arrival, against 48 ps at the second stepping's period. The pruner needs
+# it for the port skew round below.
 PLF_FINAL_VARIANT_plf_slice = eco
-PLF_FINAL_VARIANT_plf_pruner = base
+PLF_FINAL_VARIANT_plf_pruner = eco
 PLF_ECO_SCRIPT = $(PLF_FLOW_ROOT)/flow/common/eco_leaf_flavour.tcl
 PLF_ECO_LEAF_REPEATER = BUFx4_ASAP7_75t_L
 
@@ -75,6 +75,14 @@ PLF_ECO_LEAF_REPEATER = BUFx4_ASAP7_75t_L
 PLF_PARTITION_HOLD_MODES = func shift
 PLF_PARTITION_HOLD_TARGET = 10
 PLF_PARTITION_HOLD_SETUP_FLOOR = 45
+
+# The pruner's port skew round (eco/port_skew.tcl), ahead of the hold round,
+# with the top's target and floors. With its leaves centred, one port
+# register of bank 1 was clocked 51.5 ps before the mean at the slow corner
+# against sign-off's 50 ps (run plf_pruner-route-7). The slice has no round.
+PLF_PARTITION_SKEW_TARGET_plf_pruner = 38
+PLF_PARTITION_SKEW_SETUP_FLOOR = 20
+PLF_PARTITION_SKEW_HOLD_FLOOR = -10
 plf_final_results = $(PLF_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/$(PLF_FINAL_VARIANT_$(1))
 
 plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
@@ -84,6 +92,14 @@ plf_eco = mkdir -p $(call plf_final_results,$(1)) && \
   $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/extract.tcl \
     RUN_LOG_NAME_STEM=6_eco_extract PLF_ECO_SOURCE=$(call plf_final_results,$(1))/6_1_fill.odb \
     PLF_ECO_SPEF=$(call plf_final_results,$(1))/6_eco.spef && \
+  $(if $(PLF_PARTITION_SKEW_TARGET_$(1)),$(call plf_orfs,$(1)) FLOW_VARIANT=eco run \
+    RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/port_skew.tcl RUN_LOG_NAME_STEM=6_eco_port_skew SIGNOFF_MODE=func \
+    PLF_PERIOD=1000 PLF_ECO_SOURCE=$(call plf_final_results,$(1))/6_1_fill.odb \
+    PLF_ECO_SPEF_SLOW=$(call plf_final_results,$(1))/6_eco.spef \
+    PLF_ECO_SPEF_FAST=$(call plf_final_results,$(1))/6_eco.spef \
+    PLF_SDC=$(PLF_FLOW_ROOT)/constraints/$(1).sdc PLF_ECO_SKEW_TARGET=$(PLF_PARTITION_SKEW_TARGET_$(1)) \
+    PLF_ECO_SETUP_FLOOR=$(PLF_PARTITION_SKEW_SETUP_FLOOR) PLF_ECO_HOLD_FLOOR=$(PLF_PARTITION_SKEW_HOLD_FLOOR) \
+    PLF_ECO_MAX_SWAPS=40 PLF_ECO_SWAP_LIST=$(call plf_final_results,$(1))/port_skew_swaps.txt &&) \
   for mode in $(PLF_PARTITION_HOLD_MODES); do \
     $(call plf_orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PLF_FLOW_ROOT)/eco/vt_swap.tcl \
       RUN_LOG_NAME_STEM=6_eco_hold_$$mode PLF_ECO_SIDE=hold SIGNOFF_MODE=$$mode PLF_PERIOD=1000 \
