@@ -16,7 +16,7 @@ stepping_views_args = PLF_SLICE_VIEWS=$(call stepping_views,plf_slice) \
 
 # Start databases: each level's final variant (flow/flow.mk, flow/top_eco.mk)
 stepping_source_plf_slice = $(PLF_ECO_ROOT)/build/plf_slice/results/asap7/plf_slice/eco
-stepping_source_plf_pruner = $(PLF_ECO_ROOT)/build/plf_pruner/results/asap7/plf_pruner/base
+stepping_source_plf_pruner = $(PLF_ECO_ROOT)/build/plf_pruner/results/asap7/plf_pruner/eco
 stepping_source_plf = $(PLF_ECO_ROOT)/build/plf/results/asap7/plf/eco
 
 # Setup target in ps at the slow corner, and the hold floor at the fast

@@ -41,10 +41,10 @@ odb = "build/plf_pruner/results/asap7/plf_pruner/stepping2/6_final.odb"
 gds = "build/plf_pruner/views-stepping2/plf_pruner.gds"
 
 # The round may change no cell, and its database is then the base's own, so
-# the comparison starts from the base's DEF
+# the comparison starts from the DEF of the base's final variant
 
 [frozen]
-start = "build/plf_pruner/results/asap7/plf_pruner/base/6_final.def"
+start = "build/plf_pruner/results/asap7/plf_pruner/eco/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "The second stepping changes only the threshold voltage of data-path cells, each swapped for a cell of the same footprint and pins, so the function, the placement, the clock tree and the wiring of the base are kept."
