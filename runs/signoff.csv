@@ -35,18 +35,18 @@ plf-stepping2,wire_length_um,360921
 plf_pruner-base,bench_cycles,10837
 plf_pruner-base,bench_lookup_rate,4
 plf_pruner-base,bench_request_rate,4
-plf_pruner-base,cell_area_um2,3602.6
+plf_pruner-base,cell_area_um2,3863.04
 plf_pruner-base,core_area_um2,22381.9
 plf_pruner-base,die_area_um2,23956.9
 plf_pruner-base,excepted_endpoints,0
 plf_pruner-base,exceptions,2
-plf_pruner-base,hold_slack_ns,-0.004082
+plf_pruner-base,hold_slack_ns,0.012704
 plf_pruner-base,period_ns,1
-plf_pruner-base,power_mw,74.5907
-plf_pruner-base,setup_slack_ns,0.038571
+plf_pruner-base,power_mw,74.8182
+plf_pruner-base,setup_slack_ns,0.044877
 plf_pruner-base,synth_cells,21356
 plf_pruner-base,timed_endpoints,20960
-plf_pruner-base,wire_length_um,322267
+plf_pruner-base,wire_length_um,328318
 plf_pruner-stepping2,bench_cycles,10837
 plf_pruner-stepping2,bench_lookup_rate,4
 plf_pruner-stepping2,bench_request_rate,4
