@@ -50,19 +50,19 @@ plf_pruner-base,wire_length_um,328318
 plf_pruner-stepping2,bench_cycles,10837
 plf_pruner-stepping2,bench_lookup_rate,4
 plf_pruner-stepping2,bench_request_rate,4
-plf_pruner-stepping2,cell_area_um2,3606.58
+plf_pruner-stepping2,cell_area_um2,3863.04
 plf_pruner-stepping2,core_area_um2,22381.9
 plf_pruner-stepping2,die_area_um2,23956.9
-plf_pruner-stepping2,eco_changed_pct,0.0202339
+plf_pruner-stepping2,eco_changed_pct,0
 plf_pruner-stepping2,excepted_endpoints,0
 plf_pruner-stepping2,exceptions,2
-plf_pruner-stepping2,hold_slack_ns,0.005094
+plf_pruner-stepping2,hold_slack_ns,0.012704
 plf_pruner-stepping2,period_ns,0.9615
-plf_pruner-stepping2,power_mw,76.3507
-plf_pruner-stepping2,setup_slack_ns,0.012648
+plf_pruner-stepping2,power_mw,76.5366
+plf_pruner-stepping2,setup_slack_ns,0.006377
 plf_pruner-stepping2,synth_cells,21356
 plf_pruner-stepping2,timed_endpoints,20960
-plf_pruner-stepping2,wire_length_um,324614
+plf_pruner-stepping2,wire_length_um,328318
 plf_slice-base,bench_cycles,10837
 plf_slice-base,bench_lookup_rate,4
 plf_slice-base,bench_request_rate,4
