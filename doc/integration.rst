@@ -8,15 +8,13 @@ base revision at 1.0 GHz and the ECO revision at 1.04 GHz. The ports,
 header formats and registers are given in the interface specification, and
 the floorplan and budgets in the implementation plan.
 
-Both revisions have been built to GDS at every level, and the outline and
-pins below are those of the built layout. The slice and the pruner pass
-sign-off in both revisions. The top passes every sign-off check except the
-static IR drop rows, in both revisions. Their cause is the drop analysis,
-which puts the current of each supply pin shape of a hardened partition on
-one node.
-
-The layout of every level is being made again after an RTL change, on the
-same floorplan and pins.
+Of the layout delivered with this release, the slice and the pruner pass
+sign-off in both revisions. The top is being laid out again on the present
+RTL and partitions, and it is not signed off in either revision, so the
+block as a whole is not yet signed off. The README gives, under Status,
+each level's verdict and the commit from which its figures come. The
+outline and pins below are those of the floorplan that every layout of the
+block has used.
 
 Edges and pins
 --------------

@@ -584,6 +584,50 @@ SRAM views are estimates.
      - 3,607
      - 31.1%
 
+   * - `plf_pruner-route-5 <plf_pruner-route-5.rst>`_
+     - b38592a
+     - GDS and views, with the register re-home rule; SIGNOFF OPEN on clock slew (95.7 ps on 13 pins at TT)
+     - +30.4
+     - 0
+     - \- / +1.4
+     - 0
+     - 0
+     - 3,600
+     - 31.1%
+
+   * - `plf_pruner-route-6 <plf_pruner-route-6.rst>`_
+     - 70996c9
+     - GDS and views, leaves centred; SIGNOFF FAIL on hold (-4.1 ps, 17 endpoints at FF)
+     - +38.6
+     - 0
+     - -0.9 / -4.1
+     - 0
+     - 0
+     - 3,603
+     - \-
+
+   * - `plf_pruner-route-7 <plf_pruner-route-7.rst>`_
+     - fad1085, final ECO 802b062
+     - GDS and views, leaf repeaters, hold margin 20 ps, port skew round; SIGNOFF PASS
+     - +44.9
+     - 0
+     - \- / +12.7
+     - 0
+     - 0
+     - 3,863
+     - 32.3%
+
+   * - `plf_pruner-stepping2-3 <plf_pruner-stepping2-3.rst>`_
+     - dc92b71
+     - ECO round at 0.9615 ns (no change); SIGNOFF PASS
+     - +6.4
+     - 0
+     - \- / +12.7
+     - not routed again
+     - 0
+     - 3,863
+     - 32.3%
+
    * - `plf-route-13 <plf-route-13.rst>`_
      - 2094158 (the RTL mends)
      - GDS, on the partitions of runs plf_slice-route-5 and plf_pruner-route-4

@@ -18,41 +18,42 @@ picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner 
 
 ## Status
 
-The RTL was changed after freeze by three mends (commit 251c2ee): a fence
-written while a revive of the same peer waits now refuses that revive, a
-fabric reset clears the pruner's group word staging register, and a
-`POISON` free of an entry number beyond the table changes nothing. Each has
-a test that fails on the RTL before the mends (`tb/README.rst`). They change
-the netlist function of every level, so every level was laid out again
-from synthesis on the same floorplans. Only `SIGNOFF PASS` from the
-`signoff` command is sign-off. The figures come from the runs named, whose
-records and `runs/signoff.csv` are at commit 6ec2c0f, and each record gives
-the commit that the run used.
+The RTL was changed after freeze by four mends. Commit 251c2ee: a fence
+written while a revive of the same peer waits refuses that revive, a fabric
+reset clears the pruner's group word staging register, and a `POISON` free
+of an entry number beyond the table changes nothing. Commit c7bbd24: the
+record of such a fence goes with the revive that the sequencer grants, so
+that a second revive written in the grant cycle no longer lets the fenced
+peer revive. Each mend has a test that fails on the RTL before it
+(`tb/README.rst`). Only `SIGNOFF PASS` from the `signoff` command is
+sign-off. The figures come from the runs named, whose records and
+`runs/signoff.csv` are at commit cb4bb84, and each record gives the commit
+that the run used.
 
-Base revision, 1.0 GHz, on the mended RTL:
+The last mend is in the top's own RTL (`rtl/top/plf_sequencer.sv`), which
+neither partition reads. A flow stage counts only the RTL files that its
+level's synthesis reads (`scripts/stage_stamps.sh`), so the slice's layout
+of run `plf_slice-route-5`, made on the RTL of the first three mends, is the
+slice of the present RTL.
+
+Base revision, 1.0 GHz:
 
 - `plf_slice`: SIGNOFF PASS (run `plf_slice-route-5`, with its final ECO:
   leaf repeaters to the L flavour and the hold round). Setup +17.6 ps, hold
-  +10.0 ps, port skew 33.2 ps.
-- `plf_pruner`: SIGNOFF OPEN on `clocks` alone (run `plf_pruner-route-4`):
-  three register clock pins see 74.6, 69.7 and 69.5 ps of clock slew at TT
-  against 60 ps. Every other check passes (setup +12.8 ps, hold +5.1 ps,
-  port skew 40.1 ps). The cause and the fix under trial are under Open
-  below.
-- `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
-  FAIL (run `plf-route-13`, routed clean, and its final ECO, run
-  `plf-eco-6`). Clock slew: 12 registers of liveness bank 6, placed in the
-  channel under slices 0 and 1, see up to 273.2 ps at TT against 60 ps,
-  because their gated leaf runs 245 um of wire for a 30 um span. Hold: 3
-  endpoints miss at FF, -6.9 ps worst (a direct scan wire into a port
-  register clocked 64 ps later, and two liveness paths, one behind the slow
-  leaf). `levels` failed because no run of the pruner's own had judged its
-  present GDS, so the pruner's power was left out: `ir` read 2.41% and
-  2.50% and passed, and power 132.2 mW, where the stepping with the
-  pruner counted reads 5.12% and 8.05% and 212.3 mW. Every other check
-  passes: setup +14.1 ps, port skew 32.0 ps. Flat timing across the
-  levels passes at SS (setup +17.9 ps) and fails at FF on the same three
-  hold misses, with no path across a partition's edge failing.
+  +10.0 ps, port skew 33.2 ps, clock slew 35.7 ps.
+- `plf_pruner`: SIGNOFF PASS (run `plf_pruner-route-7`, with its final ECO:
+  the port skew round and the hold round). Setup +44.9 ps, hold +12.7 ps,
+  port skew 35.7 ps, clock slew 27.1 ps at TT. Its clock tree now centres
+  each leaf buffer on its registers, puts repeaters on clock wires over
+  60 um and moves outlying registers to a nearer leaf of their own clock.
+- `plf` (the top, with the five partitions as hardened blocks): being laid
+  out again from synthesis on the present RTL and partitions (run
+  `plf-route-14`), with the clock tree and hold changes of commits c645d91
+  and 70996c9 (leaf buffers centred on their registers, port leaves of at
+  most 16 registers built from a tap early enough, hold repaired to 15 ps
+  at global route). It is not signed off. The last top sign-off, run
+  `plf-eco-6`, is of the RTL before the fourth mend and failed clock slew,
+  hold at FF and `levels`.
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -61,38 +62,35 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 - `plf_slice`: SIGNOFF PASS (run `plf_slice-stepping2-5`), 5 cells swapped
   (0.020%): 2 in the setup round and 3 in the flat-timing gain round
   (`eco/flat_gain.tcl`). Setup +7.2 ps, hold +10.0 ps.
-- `plf_pruner`: 5 cells swapped (0.020%), setup +12.6 ps (run
-  `plf_pruner-stepping2-2`). Its run says SIGNOFF FAIL on the base's clock
-  slew alone, which became a pending row of the stepping after it.
-- `plf`: the round changed no cell (run `plf-stepping2-7`). It fails as
-  the base does, on clock slew and the three hold misses, and stays open on
-  its `ir` 'tool:' rows (5.12% and 8.05% by sign-off's model, 1.42% and
-  0.78% by the own check).
+- `plf_pruner`: SIGNOFF PASS (run `plf_pruner-stepping2-3`), no cell
+  changed. Setup +6.4 ps, hold +12.7 ps, SLVT 0.74%.
+- `plf`: waits for the new base.
 
-No rollback tag marks the new base, since it is not signed off. The last
-top signed off in every check but its `ir` 'tool:' rows is of the RTL
-before the mends: run `plf-eco-5`, tagged `base-1.0ghz-3` (`base-1.0ghz-2`
-marks run `plf-eco-4` and `base-1.0ghz` run `plf-eco-1`).
-`runs/signoff.csv` holds the last recorded run of each level and stepping.
+No rollback tag marks a base of the present RTL, since the top is not
+signed off. The last top signed off in every check but its `ir` 'tool:'
+rows is of the RTL before the mends: run `plf-eco-5`, tagged
+`base-1.0ghz-3` (`base-1.0ghz-2` marks run `plf-eco-4` and `base-1.0ghz`
+run `plf-eco-1`). `runs/signoff.csv` holds the last recorded run of each
+level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, base | 1.0 GHz at SS | setup: pruner +12.8 ps, slice +17.6 ps, top +14.1 ps; hold: pruner +5.1 ps, slice +10.0 ps, top -6.9 ps (FF, 3 endpoints); flat: setup +17.9 ps, hold -6.9 ps | `plf_pruner-route-4`, `plf_slice-route-5`, `plf-eco-6` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +12.6 ps, slice +7.2 ps, top at its lockup latch; flat: setup +1.9 ps; hold as in the base | `plf_pruner-stepping2-2`, `plf_slice-stepping2-5`, `plf-stepping2-7` |
-| Port skew | 5% of the period (50 ps, 48.08 ps) | slice 33.2 ps, pruner 40.1 ps, top 32.0 ps (SS) | `plf_slice-route-5`, `plf_pruner-route-4`, `plf-eco-6` |
-| Clock slew | 60 ps at TT | slice 35.7 ps; pruner 74.6 ps on 3 of 4,674 pins; top 273.2 ps on 12 of 3,260 pins (both open) | `plf_slice-route-5`, `plf_pruner-route-4`, `plf-eco-6` |
-| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 5 (0.020%), top 0 | `plf_slice-stepping2-5`, `plf_pruner-stepping2-2`, `plf-stepping2-7` |
+| Clock, base | 1.0 GHz at SS | setup: pruner +44.9 ps, slice +17.6 ps; hold: pruner +12.7 ps, slice +10.0 ps; top not yet signed off on the present RTL | `plf_pruner-route-7`, `plf_slice-route-5` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +6.4 ps, slice +7.2 ps; top not yet made on the new base | `plf_pruner-stepping2-3`, `plf_slice-stepping2-5` |
+| Port skew | 5% of the period (50 ps, 48.08 ps) | slice 33.2 ps, pruner 35.7 ps (SS) | `plf_slice-route-5`, `plf_pruner-route-7` |
+| Clock slew | 60 ps at TT | slice 35.7 ps, pruner 27.1 ps | `plf_slice-route-5`, `plf_pruner-route-7` |
+| ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0 | `plf_slice-stepping2-5`, `plf_pruner-stepping2-3` |
 | Request rate (four slices) | 4.0 per cycle | 4.00 | bench `workload` |
 | Lookup rate (four ports) | 4.0 per cycle | 4.00 | bench `workload` |
 | Request path, north to south | 5 cycles | 5 cycles | bench `responses` |
 | Fence decision to every partition | 4 cycles | 4 register stages in the RTL, not observed at the pins by the bench | |
 | Slice cells (synthesis, 96 entries) | about 19,000 | 21,952 | `plf_slice-route-5` |
-| Pruner cells (synthesis) | about 21,000 | 21,356 | `plf_pruner-route-4` |
-| Top cells of its own (synthesis) | about 12,000 | 20,047 | `plf-route-13` |
-| Utilization, slice and pruner | 54% and 48% | 51.3% and 31.1% | own check on the final databases (`plf_slice-route-5`, `plf_pruner-route-4`) |
-| SLVT share | at most 28% (24% in the base) | base: 0.73% slice, 0.82% pruner, 1.20% top; stepping: 0.74% slice, 0.84% pruner, 1.20% top | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 5.12% VDD and 8.05% VSS by sign-off's model in the stepping (own check 1.42% and 0.78%); the base's 2.41% and 2.50% leave the pruner's power out | signoff `ir`, `make check-ir-stepping2` |
-| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-6` |
+| Pruner cells (synthesis) | about 21,000 | 21,356 | `plf_pruner-route-7` |
+| Top cells of its own (synthesis) | about 12,000 | 20,047 (RTL of the first three mends) | `plf-route-13` |
+| Utilization, slice and pruner | 54% and 48% | 51.3% and 32.3% | own check on the final databases (`plf_slice-route-5`, `plf_pruner-route-7`) |
+| SLVT share | at most 28% (24% in the base) | base: 0.73% slice, 0.74% pruner; stepping: 0.74% slice, 0.74% pruner | own check |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; the top's is not yet judged on the present layout | signoff `ir` |
+| Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-6` (the floorplan is unchanged) |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | floorplan of the top |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, slice 30 and 19, pruner 29 and 18 (default draw) | signoff `mutants` |
@@ -156,78 +154,55 @@ check on the placed slice.
 Closed:
 
 - The interface specification, the two protocol models, the RTL of every
-  unit with the three mends of commit 251c2ee, the reference model and the
-  thirteen-run testbench (all pass, both rates at 4.00, 100% of lines and
-  branches at every level), and the four-state run.
-- The slice on the mended RTL, signed off in both revisions (runs
-  `plf_slice-route-5`, `plf_slice-stepping2-5`).
+  unit with the four mends of commits 251c2ee and c7bbd24, the reference
+  model and the fourteen-run testbench (all pass, both rates at 4.00, 100%
+  of lines and branches at every level), and the four-state run.
+- The slice and the pruner on the present RTL, each signed off in both
+  revisions (runs `plf_slice-route-5`, `plf_slice-stepping2-5`,
+  `plf_pruner-route-7`, `plf_pruner-stepping2-3`).
 - Make targets for the top's hand-off views of both revisions (`make
-  views-plf`, `make views-stepping2-plf`), run from `make signoff`. `make
-  views-plf` and `make views-stepping2-plf` wrote all nine files from
-  the databases of runs `plf-eco-6` and `plf-stepping2-7` (LEF, GDS,
-  netlist, SPEF, a Liberty view a corner, and the functional and shift
-  constraints, with clk at 1000 and 961.5 ps in the functional files);
-  nothing has read them back in an integrator's tool.
-- The final ECO's list of swaps chosen for the layout of run `plf-eco-5`
-  (commit 8a6479f) is kept in `eco/retired/`, outside the build and CI;
+  views-plf`, `make views-stepping2-plf`), run from `make signoff`. They
+  wrote all nine files from the databases of runs `plf-eco-6` and
+  `plf-stepping2-7` (LEF, GDS, netlist, SPEF, a Liberty view a corner, and
+  the functional and shift constraints, with clk at 1000 and 961.5 ps in
+  the functional files); nothing has read them back in an integrator's
+  tool.
+- ECO inputs that served earlier layouts stay in `eco/retired/`, outside
+  the build and CI, each with the commit at which it runs
+  (`eco/retired/README.rst`): the final ECO's swaps of run `plf-eco-5`
+  (commit 8a6479f) and the pruner's clock pin metal ECO of run
+  `plf_pruner-route-4` (commit ae927ba), which did not route.
   `flow/plf_eco/eco_swaps.txt` keeps only the trunk swaps.
 
 Open, each with its reason (`signoff/pending` has the rows):
 
-- The top's clock slew and hold (runs `plf-eco-6`, `plf-stepping2-7`):
-  liveness bank 6's registers sit in the channel under slices 0 and 1, 30
-  um from their gated leaf buffer, whose wire detours through M7 (245 um),
-  and the hold round, which swaps only flavours, cannot mend a direct scan
-  wire into a later-clocked port register. Both need a change before
-  routing (registers kept near their bank's gate, or a leaf rule like the
-  pruner's trial) and the top built again (about 3 h 30 min to a routed
-  final ECO). A routed metal ECO does not route in a session of its own.
-- Pruner clock slew in both revisions (run `plf_pruner-route-4`): three
-  register clock pins see 74.6, 69.7 and 69.5 ps at TT against 60 ps. The
-  tree builder left `g_arrival[0].u_queue.port_data_q[11]` on a level-4 net
-  among 14 leaf buffers, and `u_config.cfg_rdata[21]` and `[23]` 25 um from
-  their leaf buffer, whose other sinks lie within 7 um. A metal ECO on the
-  routed pruner that moved the three pins to nearby leaf buffers did not
-  route (DRT-1231 in a session of its own). A fix at the clock tree stage
-  was tried in a second checkout: a pruner `POST_CTS_TCL` that moves such
-  a register to the nearest leaf buffer of its own clock and gate (a
-  register on a net that drives clock buffers, or more than 20 um and
-  three times the leaf's median from its buffer). It moved 10 registers,
-  the three included, and its routing was stopped for memory before it
-  ended, so it is not shown to pass. The script and the configuration
-  change wait in `flow/next/plf_pruner/`, outside the build and CI.
-  Adopting them remakes the pruner from synthesis (its configuration is a
-  synthesis input) and, through the pruner's views, the top.
+- The top on the present RTL: its layout (run `plf-route-14`), final ECO,
+  sign-off, second stepping and own checks are not finished at this
+  commit. The pending rows of the top (clock slew, hold at FF, `levels`)
+  still give the figures of run `plf-eco-6`, whose causes the clock tree
+  and hold changes above address.
 - Top `ir` 'tool:' rows: sign-off's drop analysis puts each partition pin
-  shape's current on one node and reads 5.12% (VDD) and 8.05% (VSS)
-  against 2.5% in the stepping (run `plf-stepping2-7`); the project's own
-  check (`make check-ir-stepping2`, `scripts/ir_spread.sh`) spreads the
-  current along the pins and reads 1.42% and 0.78%. The base's run read
-  2.41% and 2.50% only because it left the pruner's power out (its
-  `levels` item), so its rows stay; the pruner's sign-off was run again on
-  its present GDS afterwards (OPEN on clocks), and the top's own
-  sign-off was not run again this session.
-- The own drop check was not run on the base (`make check-ir-plf`).
+  shape's current on one node and read 5.12% (VDD) and 8.05% (VSS) against
+  2.5% on the layout of run `plf-eco-6` (its stepping, run
+  `plf-stepping2-7`); the project's own check (`make check-ir-stepping2`,
+  `scripts/ir_spread.sh`) spreads the current along the pins and read
+  1.42% and 0.78%.
 - The flat-timing gains of the slice's stepping
-  (`eco/stepping2_gains_plf_slice.txt`) were set on an earlier layout and
-  are larger than the present flat check asks; whether the new layout
-  needs them was not checked apart.
-- The trunk swaps of the final ECO were chosen on the layout of run
-  `plf-eco-5`. On the new top the clock report puts the slices within
-  8.4 ps of the top's registers at SS, and the pruner 23.8 ps after them
-  (its five delay buffers, three of them swapped).
+  (`eco/stepping2_gains_plf_slice.txt`) were set on an earlier layout;
+  whether the present layout needs them was not checked apart.
+- The trunk swaps of the top's final ECO (`flow/plf_eco/eco_swaps.txt`)
+  were chosen on the layout of run `plf-eco-5`.
 - Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
   `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) order some lists
   of database objects by their handles' text, where the order decides only
   between equal choices; a hold round has been seen to break one tie
   another way. `flow/common/cts_scan_order.tcl` also sorts its serpentine
-  keys as text. Both were left out of the RTL mends' rebuild, which
-  changed nothing else.
+  keys as text.
 - Utilization misses: slice 51.3% against 54% (run `plf_slice-route-5`),
-  pruner 31.1% against 48%. A trial of the slice on a core 2.16 um lower
-  routed clean at 53.1% and failed clock slew on 8 registers (run
-  `plf_slice-route-4`); the pruner's 48% strip did not route (runs
-  `plf_pruner-route-1` and `plf_pruner-route-3`).
+  pruner 32.3% against 48% (run `plf_pruner-route-7`). A trial of the
+  slice on a core 2.16 um lower routed clean at 53.1% and failed clock
+  slew on 8 registers (run `plf_slice-route-4`); the pruner's 48% strip did
+  not route (runs `plf_pruner-route-1` and `plf_pruner-route-3`).
 - The outline is 4.1:1, not about 6:1, because the slice core for 96
   entries at 54% is 62 um tall and the pruner strip that routes is
   52.92 um tall.
