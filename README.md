@@ -13,7 +13,7 @@ be made from the frozen base by timing ECO rounds.
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
 The picture is the routed top of run `plf-route-13` (its final ECO, run `plf-eco-6`, changed only cell flavours), made by `make
-picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-2` is in
+picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-7` is in
 `doc/images/plf_pruner_6_final.png`.
 
 ## Status
