@@ -2,19 +2,19 @@ name,figure,value
 plf-base,bench_cycles,10837
 plf-base,bench_lookup_rate,4
 plf-base,bench_request_rate,4
-plf-base,cell_area_um2,3512.1
+plf-base,cell_area_um2,3579.61
 plf-base,core_area_um2,81083
 plf-base,die_area_um2,81830.9
 plf-base,excepted_endpoints,20
 plf-base,exceptions,6
-plf-base,hold_slack_ns,-0.006931
+plf-base,hold_slack_ns,0.00348
 plf-base,max_delays_ns,11
 plf-base,period_ns,1
-plf-base,power_mw,132.217
-plf-base,setup_slack_ns,0.014119
-plf-base,synth_cells,20047
-plf-base,timed_endpoints,18044
-plf-base,wire_length_um,360921
+plf-base,power_mw,207.152
+plf-base,setup_slack_ns,0.014573
+plf-base,synth_cells,20171
+plf-base,timed_endpoints,18048
+plf-base,wire_length_um,337123
 plf-stepping2,bench_cycles,10837
 plf-stepping2,bench_lookup_rate,4
 plf-stepping2,bench_request_rate,4
