@@ -27,7 +27,7 @@ that a second revive written in the grant cycle no longer lets the fenced
 peer revive. Each mend has a test that fails on the RTL before it
 (`tb/README.rst`). Only `SIGNOFF PASS` from the `signoff` command is
 sign-off. The figures come from the runs named, whose records and
-`runs/signoff.csv` are at commit the commit that carries this README, and each record gives the commit
+`runs/signoff.csv` are at the commit that carries this README, and each record gives the commit
 that the run used.
 
 The last mend is in the top's own RTL (`rtl/top/plf_sequencer.sv`), which
