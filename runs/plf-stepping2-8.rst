@@ -21,4 +21,12 @@ Setup round            4: ``_22104_`` and ``_25654_`` AND5x1 R to   +6.3 ps     
 
 ``signoff run signoff/plf_stepping2.toml -j 6 --record``::
 
-  (its sign-off had not ended when this record was written)
+  SIGNOFF FAIL plf-stepping2 (not signed off): 28 passed; failed: levels; open: ir
+
+  fail plf_slice: build/signoff/plf_slice-stepping2/report.json says PASS, but changed since: rtl/top/plf_sequencer.sv
+
+Setup +6.3 ps and hold +3.5 ps at 961.5 ps, ECO changes 0.014%, power
+212.6 mW. ``ir`` stays open on its 'tool:' rows (5.13% and 8.07%), and
+``levels`` fails for the same reason as in the base (record of run
+plf-eco-7): the slice's stepping run had read the RTL before the fourth
+mend. Every other check passes.

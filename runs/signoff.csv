@@ -18,20 +18,20 @@ plf-base,wire_length_um,337123
 plf-stepping2,bench_cycles,10837
 plf-stepping2,bench_lookup_rate,4
 plf-stepping2,bench_request_rate,4
-plf-stepping2,cell_area_um2,3512.1
+plf-stepping2,cell_area_um2,3579.61
 plf-stepping2,core_area_um2,81083
 plf-stepping2,die_area_um2,81830.9
-plf-stepping2,eco_changed_pct,0
+plf-stepping2,eco_changed_pct,0.0144582
 plf-stepping2,excepted_endpoints,20
 plf-stepping2,exceptions,6
-plf-stepping2,hold_slack_ns,-0.006931
+plf-stepping2,hold_slack_ns,0.00348
 plf-stepping2,max_delays_ns,10.9615
 plf-stepping2,period_ns,0.9615
-plf-stepping2,power_mw,212.32
-plf-stepping2,setup_slack_ns,0
-plf-stepping2,synth_cells,20047
-plf-stepping2,timed_endpoints,18044
-plf-stepping2,wire_length_um,360921
+plf-stepping2,power_mw,212.63
+plf-stepping2,setup_slack_ns,0.00631
+plf-stepping2,synth_cells,20171
+plf-stepping2,timed_endpoints,18048
+plf-stepping2,wire_length_um,337123
 plf_pruner-base,bench_cycles,10837
 plf_pruner-base,bench_lookup_rate,4
 plf_pruner-base,bench_request_rate,4

@@ -70,7 +70,11 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
   (`eco/flat_gain.tcl`). Setup +7.2 ps, hold +10.0 ps.
 - `plf_pruner`: SIGNOFF PASS (run `plf_pruner-stepping2-3`), no cell
   changed. Setup +6.4 ps, hold +12.7 ps, SLVT 0.74%.
-- `plf`: 4 cells swapped (0.01%) in the setup round (run `plf-stepping2-8`), setup -23.9 to +6.3 ps at 961.5 ps, SLVT 1.01%. Its sign-off had not ended when this README was written, so the stepping is not signed off.
+- `plf`: 4 cells swapped (0.01%) in the setup round (run
+  `plf-stepping2-8`), setup -23.9 to +6.3 ps at 961.5 ps, hold +3.5 ps,
+  SLVT 1.01%. Its recorded run is SIGNOFF FAIL on `levels` and OPEN on the
+  `ir` 'tool:' rows, as in the base, so the stepping is not signed off;
+  every other check passes.
 
 No base of the present RTL has `SIGNOFF PASS` at the top. Tag
 `base-1.0ghz-4` marks the layout of runs `plf-route-14` and `plf-eco-7`
