@@ -51,3 +51,17 @@ Mutants, coverage                              30 of 30, 100% lines and branches
 The shift simulation of its eight chains passes (``make shift-plf_slice``).
 Setup fell from +24.6 ps in run plf_slice-route-3 to +17.6 ps with the
 new netlist's placement, and the port skew improved from 49.0 to 33.2 ps.
+
+Sign-off on the RTL of the fourth mend
+--------------------------------------
+
+The slice's sign-off reads the whole design's RTL (its bench and mutants),
+so the top's sequencer mend of commit c7bbd24 made its record stale for the
+top's ``levels`` check (record of run plf-eco-7), although the slice's
+layout does not contain the sequencer. ``signoff run signoff/plf_slice.toml
+-j 4 --record`` on the same layout at commit cff92ec::
+
+  SIGNOFF PASS plf_slice-base: 27 passed
+
+``signoff run signoff/plf.toml --only levels`` then passed (2 of 2 items,
+a partial run, so the top's recorded verdict stays that of run plf-eco-7).

@@ -54,8 +54,9 @@ Base revision, 1.0 GHz:
   layout passes: setup +14.6 ps, hold +3.5 ps, port skew 27.1 ps, clock
   slew 37.0 ps at TT, DRC and LVS. `levels` failed because the slice's
   own sign-off had read the RTL before the fourth mend (its bench runs on
-  the whole design); the slice's sign-off was run again on the present
-  RTL afterwards, and the top's was not. The clock tree now centres each
+  the whole design). The slice's sign-off was run again on the present
+  RTL afterwards (SIGNOFF PASS), and `signoff run signoff/plf.toml --only
+  levels` then passed; the top's full sign-off was not run again. The clock tree now centres each
   leaf buffer on its registers and gives port registers leaves of at most
   16 registers from an early enough tap, and hold is repaired to 15 ps at
   global route. Flat timing across the levels passes at both corners
