@@ -8,13 +8,19 @@ base revision at 1.0 GHz and the ECO revision at 1.04 GHz. The ports,
 header formats and registers are given in the interface specification, and
 the floorplan and budgets in the implementation plan.
 
-Of the layout delivered with this release, the slice and the pruner pass
-sign-off in both revisions. The top is being laid out again on the present
-RTL and partitions, and it is not signed off in either revision, so the
-block as a whole is not yet signed off. The README gives, under Status,
-each level's verdict and the commit from which its figures come. The
-outline and pins below are those of the floorplan that every layout of the
-block has used.
+The layout delivered with this release is of one RTL in both revisions:
+slice, pruner and top (with the five partitions as hardened blocks) are
+laid out once each, and the ECO revision is made on that base. The slice
+and the pruner pass sign-off in both revisions. The top passes every
+sign-off check in both revisions except the two static IR drop rows, which
+stay open because the sign-off analysis puts each partition supply pin's
+current on one node (5.01% and 7.89% in the base, against 2.5%); the
+project's own analysis with the current spread along the pins reads 1.30%
+and 0.83%. The top, and so the block as a whole, is therefore not signed
+off in either revision. The README gives, under Status, each level's
+verdict, its runs and the commit from which the figures come. The outline
+and pins below are those of the floorplan that every layout of the block
+has used.
 
 Edges and pins
 --------------
@@ -158,6 +164,11 @@ File                                                   Contents
 ``plf.spef``                                           Parasitics of the top's own nets
 ``plf_func.sdc``, ``plf_shift.sdc``                    Constraints of the top in functional and scan shift modes
 =====================================================  =========================================================
+
+Each Liberty view is written in a session of its own with only that
+corner's libraries and partition views loaded, and from constraints without
+input drivers, so that the fast view carries the fast corner's
+clock-to-output and no driver delay is counted into its arcs.
 
 The partitions' views (``LEVEL.lef``, ``LEVEL.gds``, ``LEVEL.v``,
 ``LEVEL.spef`` and a Liberty file for each corner) come from ``make

@@ -51,3 +51,36 @@ flat-timing``) passes at SS (setup +14.6 ps, hold +27.1 ps) and at FF in
 the functional mode (hold +3.0 ps); SLVT share 1.01%; channels 8 of 8
 (6.048 um between slices, 11.880 um under the row); the shift simulation
 of the nine chains passes.
+
+Sign-off after the slice's sign-off on the present RTL
+------------------------------------------------------
+
+``signoff run signoff/plf.toml -j 8 --record`` on the same databases at
+commit 07e3093, after the slice's sign-off of both revisions had been run
+again on the present RTL::
+
+  OPEN  ir           0 of 2 items passed, 765 s
+          fail drop/VDD: 5.0123 % (at most 2.5), 35.1 mV at u_pruner (353.796, 31.137) [open: tool: ...]
+          fail drop/VSS: 7.8876 % (at most 2.5), 55.2 mV at u_pruner (353.781, 30.753) [open: tool: ...]
+  PASS  levels       2 of 2 items passed, 0 s
+  SIGNOFF OPEN plf-base (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures written to ``runs/signoff.csv`` are those of the first run
+(setup +14.6 ps, hold +3.5 ps, power 207.2 mW). The drop moved from 5.13% and
+8.07% in the first run to 5.01% and 7.89%; what changed in the analysis's
+inputs was not traced. Only the two 'tool:' rows of ``ir`` stay open.
+
+Own checks on these databases at the same commit:
+
+- ``make check-ir-plf`` (``scripts/ir_spread.sh``, partition pins cut into
+  1.8 um pieces, the instance power of this sign-off run): VDD 1.30%
+  (9.1 mV), VSS 0.83% (5.8 mV), against 2.5%, 549 and 567 feed points.
+- ``make clock-report``: the mean clock arrival of each partition's
+  flip-flops against the top's own, flat, slow corner: pruner +8.1 ps,
+  slices -2.0, -1.9, +13.4 and +14.3 ps (fast corner -5.3, -1.2, -1.3,
+  +6.5, +7.0 ps); the spread over all 26,713 flip-flops is 160.6 ps at SS.
+- ``make views-plf``: LEF, GDS, netlist, SPEF, a Liberty view of each
+  corner (each written in a session with only that corner loaded: worst
+  setup and hold +14.6 and +27.9 ps slow, +139.2 and +12.9 ps typical,
+  +197.6 and +3.5 ps fast) and the functional and shift constraints (clk
+  at 1000 ps), in ``build/plf/views``.

@@ -36,3 +36,17 @@ Port skew, SS                                  33.2 ps (limit 48.08 ps)
 Cells changed                                  5 of 24,529 (0.020%)
 Power (workload at 961.5 ps)                   31.7 mW
 =============================================  ==================
+
+Sign-off on the RTL of the fourth mend
+--------------------------------------
+
+As for the base (record of run plf_slice-route-5), the stepping's sign-off
+reads the whole design's RTL, so the sequencer mend of commit c7bbd24 made
+its record stale for the top's ``levels`` check. ``signoff run
+signoff/plf_slice_stepping2.toml -j 4 --record`` on the same databases at
+commit 07e3093::
+
+  SIGNOFF PASS plf_slice-stepping2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures are those above (setup +7.2 ps, hold +10.0 ps, power 31.7 mW,
+0.020% of cells changed).

@@ -12,29 +12,33 @@ be made from the frozen base by timing ECO rounds.
 
 ![Routed top: the four slices in a row along the north edge, the pruner strip under them across the 11.88 um channel, and the top's own logic west of the pruner](doc/images/plf_6_final.png)
 
-The picture is the routed top of run `plf-route-13`, the layout before the present one (its final ECO, run `plf-eco-6`, changed only cell flavours), made by `make
-picture-plf PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-7` is in
+The picture is the routed top of run `plf-route-14` (its final ECO, run
+`plf-eco-7`, changed one cell's flavour), made by `make picture-plf
+PLF_PICTURE_STAGE=6_final PLF_PICTURE_WIDTH=600`. The routed pruner of run `plf_pruner-route-7` is in
 `doc/images/plf_pruner_6_final.png`.
 
 ## Status
 
-The RTL was changed after freeze by four mends. Commit 251c2ee: a fence
-written while a revive of the same peer waits refuses that revive, a fabric
-reset clears the pruner's group word staging register, and a `POISON` free
-of an entry number beyond the table changes nothing. Commit c7bbd24: the
-record of such a fence goes with the revive that the sequencer grants, so
-that a second revive written in the grant cycle no longer lets the fenced
-peer revive. Each mend has a test that fails on the RTL before it
-(`tb/README.rst`). Only `SIGNOFF PASS` from the `signoff` command is
-sign-off. The figures come from the runs named, whose records and
-`runs/signoff.csv` are at the commit that carries this README, and each record gives the commit
-that the run used.
+The figures come from the runs named; their records and `runs/signoff.csv`
+are at the commit that carries this README, and each record gives the
+commit that its run used. Only `SIGNOFF PASS` from the `signoff` command is
+sign-off.
 
-The last mend is in the top's own RTL (`rtl/top/plf_sequencer.sv`), which
-neither partition reads. A flow stage counts only the RTL files that its
-level's synthesis reads (`scripts/stage_stamps.sh`), so the slice's layout
-of run `plf_slice-route-5`, made on the RTL of the first three mends, is the
-slice of the present RTL.
+The delivered layout is of the RTL of commit c7bbd24, which holds the four
+mends made after freeze (`tb/README.rst` names the test of each): the slice
+of run `plf_slice-route-5`, the pruner of run `plf_pruner-route-7` and the
+top of run `plf-route-14` with its final ECO (run `plf-eco-7`), tagged
+`base-1.0ghz-4` as the rollback point, and the second stepping made on it
+(runs `plf_slice-stepping2-5`, `plf_pruner-stepping2-3`,
+`plf-stepping2-8`). The slice's layout was made at an earlier commit; the
+RTL that its synthesis reads has not changed since (a flow stage counts
+only those files, `scripts/stage_stamps.sh`). Every sign-off named below
+was run on the RTL of commit c7bbd24.
+
+The slice and the pruner are signed off in both revisions. The top is not
+signed off in either revision: its runs are `SIGNOFF OPEN`, with 28 checks
+passed and the two drop rows of `ir` open as 'tool:' rows, so the block as a
+whole is not signed off.
 
 Base revision, 1.0 GHz:
 
@@ -43,24 +47,22 @@ Base revision, 1.0 GHz:
   +10.0 ps, port skew 33.2 ps, clock slew 35.7 ps.
 - `plf_pruner`: SIGNOFF PASS (run `plf_pruner-route-7`, with its final ECO:
   the port skew round and the hold round). Setup +44.9 ps, hold +12.7 ps,
-  port skew 35.7 ps, clock slew 27.1 ps at TT. Its clock tree now centres
+  port skew 35.7 ps, clock slew 27.1 ps at TT. Its clock tree centres
   each leaf buffer on its registers, puts repeaters on clock wires over
   60 um and moves outlying registers to a nearer leaf of their own clock.
-- `plf` (the top, with the five partitions as hardened blocks): laid out
-  again from synthesis on the present RTL and partitions (run
-  `plf-route-14`, routed clean) with its final ECO (run `plf-eco-7`).
-  Its recorded run is SIGNOFF FAIL on `levels` and OPEN on its two `ir`
-  'tool:' rows, so the top is not signed off. Every check of its own
-  layout passes: setup +14.6 ps, hold +3.5 ps, port skew 27.1 ps, clock
-  slew 37.0 ps at TT, DRC and LVS. `levels` failed because the slice's
-  own sign-off had read the RTL before the fourth mend (its bench runs on
-  the whole design). The slice's sign-off was run again on the present
-  RTL afterwards (SIGNOFF PASS), and `signoff run signoff/plf.toml --only
-  levels` then passed; the top's full sign-off was not run again. The clock tree now centres each
-  leaf buffer on its registers and gives port registers leaves of at most
-  16 registers from an early enough tap, and hold is repaired to 15 ps at
-  global route. Flat timing across the levels passes at both corners
-  (setup +14.6 ps, hold +3.0 ps at FF).
+- `plf` (the top, with the five partitions as hardened blocks): SIGNOFF
+  OPEN (run `plf-eco-7`), not signed off. 28 checks pass, among them
+  setup +14.6 ps, hold +3.5 ps, port skew 27.1 ps, clock slew 37.0 ps at
+  TT, DRC, LVS and `levels`. `ir` is open on its two 'tool:' rows: sign-off
+  reads a drop of 5.01% (VDD) and 7.89% (VSS) against 2.5%, with each
+  partition pin shape's current on one node; the project's own check with
+  the pins cut into 1.8 um pieces (`make check-ir-plf`) reads 1.30% and
+  0.83% and stands in. The clock tree centres each leaf buffer on its
+  registers and gives port registers leaves of at most 16 registers from
+  an early enough tap, and hold is repaired to 15 ps at global route. Flat
+  timing across the levels passes at both corners (setup +14.6 ps, hold
+  +3.0 ps at FF), and the partitions' flip-flops are clocked within -2.0
+  to +14.3 ps of the top's own on the mean at SS (`make clock-report`).
 
 Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
 (`eco/vt_swap.tcl`, `make stepping2-LEVEL`, configurations
@@ -71,27 +73,25 @@ Second stepping, 1.04 GHz (961.5 ps), timing ECO rounds on the routed base
   (`eco/flat_gain.tcl`). Setup +7.2 ps, hold +10.0 ps.
 - `plf_pruner`: SIGNOFF PASS (run `plf_pruner-stepping2-3`), no cell
   changed. Setup +6.4 ps, hold +12.7 ps, SLVT 0.74%.
-- `plf`: 4 cells swapped (0.01%) in the setup round (run
-  `plf-stepping2-8`), setup -23.9 to +6.3 ps at 961.5 ps, hold +3.5 ps,
-  SLVT 1.01%. Its recorded run is SIGNOFF FAIL on `levels` and OPEN on the
-  `ir` 'tool:' rows, as in the base, so the stepping is not signed off;
-  every other check passes.
+- `plf`: SIGNOFF OPEN (run `plf-stepping2-8`), not signed off. 4 cells
+  swapped (0.01%) in the setup round, setup -23.9 to +6.3 ps at 961.5 ps,
+  hold +3.5 ps, SLVT 1.01%. 29 checks pass; `ir` is open on its two
+  'tool:' rows, 5.13% and 8.07% by sign-off's model against 1.35% and
+  0.86% by the own check (`make check-ir-stepping2`). Flat timing passes
+  at both corners (setup +8.4 ps, hold +3.0 ps at FF).
 
-No base of the present RTL has `SIGNOFF PASS` at the top. Tag
-`base-1.0ghz-4` marks the layout of runs `plf-route-14` and `plf-eco-7`
-with the partitions of runs `plf_slice-route-5` and `plf_pruner-route-7`,
-as the rollback point of the present RTL: every check of each level's own
-layout passes there, and only the top's `levels` record and its `ir`
-'tool:' rows stand open. The last top whose recorded run failed nothing
-but its `ir` 'tool:' rows is of the RTL before the mends: run `plf-eco-5`,
-tagged `base-1.0ghz-3` (`base-1.0ghz-2` marks run `plf-eco-4` and
-`base-1.0ghz` run `plf-eco-1`). `runs/signoff.csv` holds the last recorded
-run of each level and stepping.
+Tag `base-1.0ghz-4` marks the layout of the present RTL (runs
+`plf-route-14` and `plf-eco-7` with the partitions of runs
+`plf_slice-route-5` and `plf_pruner-route-7`). Earlier tags mark layouts of
+the RTL before the mends: `base-1.0ghz-3` (run `plf-eco-5`, whose sign-off
+left open only the `ir` 'tool:' rows), `base-1.0ghz-2` (run `plf-eco-4`)
+and `base-1.0ghz` (run `plf-eco-1`). `runs/signoff.csv` holds the last
+recorded run of each level and stepping.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, base | 1.0 GHz at SS | setup: pruner +44.9 ps, slice +17.6 ps, top +14.6 ps; hold: pruner +12.7 ps, slice +10.0 ps, top +3.5 ps; flat: setup +14.6 ps, hold +3.0 ps | `plf_pruner-route-7`, `plf_slice-route-5`, `plf-eco-7` |
-| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +6.4 ps, slice +7.2 ps, top +6.3 ps (the round's own timing) | `plf_pruner-stepping2-3`, `plf_slice-stepping2-5`, `plf-stepping2-8` |
+| Clock, second stepping | 1.04 GHz (961.5 ps) | setup: pruner +6.4 ps, slice +7.2 ps, top +6.3 ps; flat: setup +8.4 ps, hold +3.0 ps | `plf_pruner-stepping2-3`, `plf_slice-stepping2-5`, `plf-stepping2-8` |
 | Port skew | 5% of the period (50 ps, 48.08 ps) | slice 33.2 ps, pruner 35.7 ps, top 27.1 ps (SS) | `plf_slice-route-5`, `plf_pruner-route-7`, `plf-eco-7` |
 | Clock slew | 60 ps at TT | slice 35.7 ps, pruner 27.1 ps, top 37.0 ps | `plf_slice-route-5`, `plf_pruner-route-7`, `plf-eco-7` |
 | ECO changes | at most 4% of instances per level | slice 5 (0.020%), pruner 0, top 4 (0.01%) | `plf_slice-stepping2-5`, `plf_pruner-stepping2-3`, `plf-stepping2-8` |
@@ -104,7 +104,7 @@ run of each level and stepping.
 | Top cells of its own (synthesis) | about 12,000 | 20,171 | `plf-route-14` |
 | Utilization, slice and pruner | 54% and 48% | 51.3% and 32.3% | own check on the final databases (`plf_slice-route-5`, `plf_pruner-route-7`) |
 | SLVT share | at most 28% (24% in the base) | base: 0.73% slice, 0.74% pruner, 1.01% top; stepping: 0.74% slice, 0.74% pruner, 1.01% top | own check |
-| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 5.13% VDD and 8.07% VSS by sign-off's model, which puts each partition pin shape's current on one node ('tool:' rows) | signoff `ir` (`plf-eco-7`) |
+| Static IR drop | 3% in all: 0.5% per partition, 2.5% top | 0.25% slice, 0.45% pruner; top 5.01% VDD and 7.89% VSS by sign-off's model, which puts each partition pin shape's current on one node ('tool:' rows), 1.30% and 0.83% by the own check with the pins cut | signoff `ir`, `make check-ir-plf` (`plf-eco-7`) |
 | Channels | at most 12 um | 6.048 um between slices, 11.880 um under the row | own check on `plf-eco-7` |
 | Outline | about 6:1 | 580.6 x 140.9 um, 4.1:1 | floorplan of the top |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | signoff `coverage` |
@@ -175,42 +175,38 @@ Closed:
 - The slice and the pruner on the present RTL, each signed off in both
   revisions (runs `plf_slice-route-5`, `plf_slice-stepping2-5`,
   `plf_pruner-route-7`, `plf_pruner-stepping2-3`).
-- Make targets for the top's hand-off views of both revisions (`make
-  views-plf`, `make views-stepping2-plf`), run from `make signoff`. They
-  wrote all nine files from the databases of runs `plf-eco-6` and
-  `plf-stepping2-7` (LEF, GDS, netlist, SPEF, a Liberty view a corner, and
-  the functional and shift constraints, with clk at 1000 and 961.5 ps in
-  the functional files); nothing has read them back in an integrator's
-  tool.
+- Every sign-off check of the top except the two `ir` 'tool:' rows, in
+  both revisions (runs `plf-eco-7`, `plf-stepping2-8`).
+- The top's hand-off views of both revisions (`make views-plf`, `make
+  views-stepping2-plf`, run from `make signoff`), written from the
+  databases of runs `plf-eco-7` and `plf-stepping2-8`: LEF, GDS, netlist,
+  SPEF, a Liberty view a corner (each in a session with only that corner
+  loaded) and the functional and shift constraints, with clk at 1000 and
+  961.5 ps in the functional files. Nothing has read them back in an
+  integrator's tool.
 - ECO inputs that served earlier layouts stay in `eco/retired/`, outside
   the build and CI, each with the commit at which it runs
   (`eco/retired/README.rst`): the final ECO's swaps of run `plf-eco-5`
-  (commit 8a6479f) and the pruner's clock pin metal ECO of run
-  `plf_pruner-route-4` (commit ae927ba), which did not route.
-  `flow/plf_eco/eco_swaps.txt` keeps only the trunk swaps.
+  (commit 8a6479f), the trunk swaps of runs `plf-eco-5` and `plf-eco-6`
+  (commit 8500486), and the pruner's clock pin metal ECO of run
+  `plf_pruner-route-4` (commit ae927ba), which did not route. The present
+  layout needs none of them: `flow/plf_eco/eco_swaps.txt` lists no swap.
 
 Open, each with its reason (`signoff/pending` has the rows):
 
-- The top's recorded sign-off (run `plf-eco-7`) failed `levels`, because
-  the slice's own run had read the RTL before the fourth mend. The slice
-  was signed off again on the present RTL afterwards; the top's sign-off
-  takes about 45 minutes and was not run again in the session that made
-  the layout. The top's hand-off views (`make views-plf`,
-  `make views-stepping2-plf`) and its clock report were not written again
-  for this layout, and the own drop check was not run on it.
-- Top `ir` 'tool:' rows: sign-off's drop analysis puts each partition pin
-  shape's current on one node and read 5.12% (VDD) and 8.05% (VSS) against
-  2.5% on the layout of run `plf-eco-6` (its stepping, run
-  `plf-stepping2-7`); the project's own check (`make check-ir-stepping2`,
-  `scripts/ir_spread.sh`) spreads the current along the pins and read
-  1.42% and 0.78% there. On the present layout (run `plf-eco-7`) sign-off
-  reads 5.13% and 8.07%.
+- The top's `ir` 'tool:' rows, in both revisions: sign-off's drop analysis
+  puts each partition pin shape's current on one node, and each partition
+  pin is an M6 strap across the whole partition. It reads 5.01% (VDD) and
+  7.89% (VSS) against 2.5% on run `plf-eco-7`, and 5.13% and 8.07% on
+  its stepping (run `plf-stepping2-8`). The
+  project's own check spreads the current along the pins
+  (`scripts/ir_spread.sh`) and reads 1.30% and 0.83% on run `plf-eco-7`
+  (`make check-ir-plf`), and 1.35% and 0.86% on the stepping (`make
+  check-ir-stepping2`). It stands in; the top is not signed off
+  while the rows are open.
 - The flat-timing gains of the slice's stepping
   (`eco/stepping2_gains_plf_slice.txt`) were set on an earlier layout;
   whether the present layout needs them was not checked apart.
-- The top's final ECO has no trunk swap on the present layout; the
-  balance of the partitions' flip-flops against the top's registers after
-  routing was not measured (`make clock-report` was not run on it).
 - Scripts shared with the partitions (`flow/common/cts_scan_order.tcl`,
   `flow/common/cts_macro_clocks.tcl`, `eco/vt_swap.tcl`) order some lists
   of database objects by their handles' text, where the order decides only
@@ -226,7 +222,7 @@ Open, each with its reason (`signoff/pending` has the rows):
   entries at 54% is 62 um tall and the pruner strip that routes is
   52.92 um tall.
 - Sizes over the estimates: slice 21,952 cells at the smallest accepted
-  table, top 20,047 against 12,000 (`signoff/pending`).
+  table, top 20,171 against 12,000 (run `plf-route-14`, `signoff/pending`).
 - Two mutants of the top's default draw survive, neither visible at the
   pins in a short run (`tb/README.rst`). The two-state bench cannot see the
   POISON index fault, because Verilator reads an out-of-range bit-select
