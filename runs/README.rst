@@ -661,6 +661,39 @@ SRAM views are estimates.
      - 3,512
      - \-
 
+   * - `plf-route-14 <plf-route-14.rst>`_
+     - cb4bb84 (the fourth mend)
+     - GDS, on the partitions of runs plf_slice-route-5 and plf_pruner-route-7
+     - +28.9 (global route, func)
+     - 0
+     - \- / +15.0 (global route, flow mode)
+     - 0 (16.89%)
+     - 0
+     - \-
+     - \-
+
+   * - `plf-eco-7 <plf-eco-7.rst>`_
+     - cff92ec
+     - final ECO (1 hold swap); SIGNOFF OPEN on the ir 'tool:' rows (its first sign-off failed levels on the slice's stale record)
+     - +14.6
+     - 0
+     - \- / +3.5
+     - 0 (16.89%)
+     - 0
+     - 3,580
+     - \-
+
+   * - `plf-stepping2-8 <plf-stepping2-8.rst>`_
+     - cff92ec
+     - ECO round at 0.9615 ns (4 swaps); SIGNOFF OPEN on the ir 'tool:' rows (its first sign-off failed levels as the base)
+     - +6.3
+     - 0
+     - \- / +3.5
+     - not routed again
+     - 0
+     - 3,580
+     - \-
+
 The own checks' runs on the routed layouts are recorded apart:
 `trial-0.9615-1 <trial-0.9615-1.rst>`_, `trial-0.9615-2 <trial-0.9615-2.rst>`_
 `trial-0.9615-3 <trial-0.9615-3.rst>`_, `trial-0.9615-4 <trial-0.9615-4.rst>`_ and

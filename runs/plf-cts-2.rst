@@ -1,5 +1,5 @@
 plf-cts-2: trials of the top's grid, clock repair and global routing
-=====================================================================
+====================================================================
 
 Scratch trials of the top from synthesis to global routing, on partition
 views written from the partitions' clock tree databases (``4_cts.odb``, the

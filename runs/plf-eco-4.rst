@@ -1,5 +1,5 @@
 plf-eco-4: the final ECO of run plf-route-11 with the flat-timing hold swaps
-===========================================================================
+============================================================================
 
 ``make final-eco-plf`` on the routed database of run plf-route-11, with the
 flow of commit 508d6cd. Run plf-eco-3 had failed the flat timing at FF on

@@ -1,5 +1,5 @@
 plf-eco-5: the final ECO brings the routed partitions' clocks to the top's registers
-=====================================================================================
+====================================================================================
 
 ``make final-eco-plf`` on the routed database of run plf-route-11, with the
 flow of commit 8a6479f.
@@ -72,15 +72,15 @@ Own checks
 
 Flat timing (``make flat-timing``), slacks in ps:
 
-=========================================  ==========  ==========
-Figure                                     plf-eco-4   plf-eco-5
-=========================================  ==========  ==========
-Worst setup, SS (all levels)               +25.1       +25.1
-Worst hold, SS                             +12.4       +18.1
-Worst hold, FF                             +1.1        +1.8
-Hold at FF, top into u_slice0 / u_slice1   +1.4 / +1.1 +6.7 / +5.9
-Hold at FF, top into u_pruner              +3.8        +4.1
-=========================================  ==========  ==========
+=========================================  =============  =============
+Figure                                     plf-eco-4      plf-eco-5
+=========================================  =============  =============
+Worst setup, SS (all levels)               +25.1          +25.1
+Worst hold, SS                             +12.4          +18.1
+Worst hold, FF                             +1.1           +1.8
+Hold at FF, top into u_slice0 / u_slice1   +1.4 / +1.1    +6.7 / +5.9
+Hold at FF, top into u_pruner              +3.8           +4.1
+=========================================  =============  =============
 
 The worst hold at FF is now ``u_slice2``'s ``u_table.drain_peer[5]`` into
 ``u_spine.drain_peer_capture[17]`` (+1.8 ps). Slice 2 was not moved, since

@@ -43,16 +43,16 @@ as tried for the pruner), and the top is built again.
 
 Hold. The three misses at FF:
 
-========================================================================  ========
-Path                                                                      Slack
-========================================================================  ========
-``u_config_bus.irq_capture[2]`` QN to ``u_events2.hb_peer_capture[2]``      -6.9 ps
+================================================================================  ========
+Path                                                                              Slack
+================================================================================  ========
+``u_config_bus.irq_capture[2]`` QN to ``u_events2.hb_peer_capture[2]``            -6.9 ps
 SI, a direct wire into a port register clocked 64 ps later behind its
 port leaf's delay buffer
-``u_config_bus.g_partition[0].copy_rdata[2]`` to ``u_liveness.count[806]``  -5.0 ps
+``u_config_bus.g_partition[0].copy_rdata[2]`` to ``u_liveness.count[806]``        -5.0 ps
 SI, captured behind the slow leaf above (80 ps of wire delay, 240 ps slew)
-``u_liveness.count[655]`` to ``u_liveness.timeout_flag[40]``                -3.1 ps
-========================================================================  ========
+``u_liveness.count[655]`` to ``u_liveness.timeout_flag[40]``                      -3.1 ps
+================================================================================  ========
 
 The hold round swaps only cell flavours, and the first path has no cell to
 swap.

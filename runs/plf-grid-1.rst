@@ -1,5 +1,5 @@
 plf-grid-1: the top's supply grid against the drop
-=================================================
+==================================================
 
 The top's grid was rebuilt on the top's tapcell database (``2_3_floorplan_tapcell.odb``
 of a floorplan made with the partitions' views written from their clock
@@ -12,14 +12,14 @@ layer resistances of sign-off's drop analysis. The script and databases
 were scratch and are not committed. The first row reproduces the sign-off
 figure of run plf-route-4 (59.9 mV and 90.3 mV) within 2 mV.
 
-===========================================  =========  =========
-Straps (width / pitch of each net, um)       VDD (mV)   VSS (mV)
-===========================================  =========  =========
-M7 0.544 / 10.8, M8 1.6 / 10.8, M9 1.6 / 21.6  59.8       88.5
-M7 0.544 / 10.8, M8 1.6 / 10.8, M9 2.0 / 6.0   40.5       72.8
-M7 0.544 / 10.8, M8 2.0 / 6.0, M9 2.0 / 6.0    35.9       54.9
-M7 0.288 / 2.7, M8 2.0 / 6.0, M9 2.0 / 6.0     18.3       34.1
-===========================================  =========  =========
+===============================================  =========  =========
+Straps (width / pitch of each net, um)           VDD (mV)   VSS (mV)
+===============================================  =========  =========
+M7 0.544 / 10.8, M8 1.6 / 10.8, M9 1.6 / 21.6    59.8       88.5
+M7 0.544 / 10.8, M8 1.6 / 10.8, M9 2.0 / 6.0     40.5       72.8
+M7 0.544 / 10.8, M8 2.0 / 6.0, M9 2.0 / 6.0      35.9       54.9
+M7 0.288 / 2.7, M8 2.0 / 6.0, M9 2.0 / 6.0       18.3       34.1
+===============================================  =========  =========
 
 The limit is 2.5% of 0.7 V, 17.5 mV. The worst node of every variant lies
 inside the pruner's outline, at the one node per supply pin shape where

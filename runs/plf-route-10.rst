@@ -1,5 +1,5 @@
 plf-route-10: the top rebuilt with a repeatable placement and the port registers balanced against all registers
-==============================================================================================================
+===============================================================================================================
 
 ``make final-eco-plf bumps-plf`` on 12 threads, on the views of runs
 plf_slice-eco-4 and plf_pruner-route-2, with the flow of commit 0a23492

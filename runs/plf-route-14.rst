@@ -25,17 +25,17 @@ routing:
   [INFO FLW-0986] u_pruner: 2 delay buffers, clock pin at 255.4 ps, flip-flops at about 536.0 ps against the top's 546.3 ps.
   [INFO FLW-0980] 80 port registers on leaves of their own.
 
-==========================================  ==============  ==============
-Figure                                      plf-route-13    plf-route-14
-==========================================  ==============  ==============
-Hold buffers at the clock tree              271             911
-Setup at global route, SS (func)            +5.2 ps         +28.9 ps
-Hold at global route, FF (flow mode)        +4.8 ps         +15.0 ps
-Global route overflow                       0 (18.22%)      0 (16.89%)
-Worst register clock slew, SS, global route 276.6 ps        about 55 ps
-Detailed routing                            2 h 12 min      1 h 25 min
-Router markers at the end                   0               0
-==========================================  ==============  ==============
+============================================  ==============  ==============
+Figure                                        plf-route-13    plf-route-14
+============================================  ==============  ==============
+Hold buffers at the clock tree                271             911
+Setup at global route, SS (func)              +5.2 ps         +28.9 ps
+Hold at global route, FF (flow mode)          +4.8 ps         +15.0 ps
+Global route overflow                         0 (18.22%)      0 (16.89%)
+Worst register clock slew, SS, global route   276.6 ps        about 55 ps
+Detailed routing                              2 h 12 min      1 h 25 min
+Router markers at the end                     0               0
+============================================  ==============  ==============
 
 (the slew of run plf-route-13 and the one of this run's global route are
 from a probe of the global-route database with its parasitics, at the slow

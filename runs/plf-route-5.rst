@@ -1,5 +1,5 @@
 plf-route-5: the top rebuilt with the new grid and clock repair
-================================================================
+===============================================================
 
 The top was built by ``make place-plf`` and ``make final-eco-plf`` from
 synthesis on commit 609a088's flow (the grid, clock repair, register bands

@@ -1,5 +1,5 @@
 plf-stepping2-3: the top's second stepping on the slice views of run plf_slice-stepping2-4
-=========================================================================================
+==========================================================================================
 
 The top's round (``make stepping2-plf``, ``eco/vt_swap.tcl``) on the base
 of run plf-eco-1, as in run plf-stepping2-2, now on the stepping views of

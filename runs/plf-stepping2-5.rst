@@ -1,5 +1,5 @@
 plf-stepping2-5: the top's second stepping on the base of run plf-eco-4
-======================================================================
+=======================================================================
 
 ``make stepping2-plf`` on the base of run plf-eco-4 and the stepping views
 of runs plf_slice-stepping2-4 and plf_pruner-stepping2-1, flow of commit

@@ -1,5 +1,5 @@
 plf-stepping2-6: the top's second stepping on the base of run plf-eco-5
-======================================================================
+=======================================================================
 
 ``make stepping2-plf`` on the base of run plf-eco-5 (the final ECO with the
 trunk swaps) and the stepping views of runs plf_slice-stepping2-4 and

@@ -1,5 +1,5 @@
 plf_pruner-route-3: a narrower crossbar for the 48% strip
-==========================================================
+=========================================================
 
 This run tried to bring the pruner to the specification's 48% on the strip
 of 450.5 x 32.4 um that did not route in run plf_pruner-route-1. It was made

@@ -1,5 +1,5 @@
 plf_pruner-route-4: the pruner laid out again after the RTL mends, clock slew over the limit on three pins
-=========================================================================================================
+==========================================================================================================
 
 The RTL mends of commit 251c2ee give the pruner's group word staging
 register a reset, so the pruner was built again from synthesis by ``make

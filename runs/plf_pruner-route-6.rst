@@ -1,5 +1,5 @@
 plf_pruner-route-6: leaves centred, clock slew met, hold missed at the configuration inputs
-==========================================================================================
+===========================================================================================
 
 The pruner was made again from its clock tree stage by ``make
 views-plf_pruner`` at commit 70996c9, on 8 threads: each leaf buffer more

@@ -1,5 +1,5 @@
 plf_pruner-route-7: the pruner signed off, with leaf repeaters, a larger hold margin and a port skew round
-========================================================================================================
+==========================================================================================================
 
 The pruner was built again from synthesis by ``make views-plf_pruner`` at
 commit fad1085, on 8 threads, with three clock tree rules in

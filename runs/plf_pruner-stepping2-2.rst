@@ -1,5 +1,5 @@
 plf_pruner-stepping2-2: second stepping on the pruner of run plf_pruner-route-4
-=============================================================================
+===============================================================================
 
 The setup round of the second stepping (``make stepping2-plf_pruner``,
 ``eco/vt_swap.tcl`` on the base's sign-off parasitics, at 961.5 ps) on the

@@ -1,5 +1,5 @@
 plf_slice-eco-2: repeaters on the slice's long clock leaves
-==========================================================
+===========================================================
 
 Run plf_slice-eco-1 split every clock net whose sinks spanned more than
 60 um, nine in all, and routed 606 nets again. Read again, the slice's long

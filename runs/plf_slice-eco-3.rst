@@ -1,5 +1,5 @@
 plf_slice-eco-3: leaf repeaters of the L flavour on the routed slice
-===================================================================
+====================================================================
 
 At the second stepping's period the port-skew limit of the slice is 5% of
 961.5 ps, 48.08 ps, and the stepping failed it by 1 ps (run

@@ -1,5 +1,5 @@
 plf_slice-route-2: the slice rebuilt from the committed flow
-=============================================================
+============================================================
 
 This machine's build folder was empty, so the slice was built again to GDS
 and its views by ``make views-plf_slice`` from the committed flow of commit

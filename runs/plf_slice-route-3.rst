@@ -1,5 +1,5 @@
 plf_slice-route-3: clock leaf repeaters at the tree stage
-========================================================
+=========================================================
 
 The slice of run plf_slice-route-2 failed only the clock slew limit, on one
 clock pin (64.9 ps against 60 ps at the typical corner): leaves of the

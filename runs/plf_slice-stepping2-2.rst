@@ -1,5 +1,5 @@
 plf_slice-stepping2-2: second stepping on the slice with L leaf repeaters
-========================================================================
+=========================================================================
 
 This round starts from the slice's final ECO (run plf_slice-eco-3), whose
 leaf repeaters are of L flavour, and is otherwise the round of run

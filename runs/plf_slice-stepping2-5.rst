@@ -1,5 +1,5 @@
 plf_slice-stepping2-5: second stepping on the slice of run plf_slice-route-5
-===========================================================================
+============================================================================
 
 The second stepping's rounds (``make stepping2-plf_slice``: the setup round
 of ``eco/vt_swap.tcl`` on the base's sign-off parasitics, then the

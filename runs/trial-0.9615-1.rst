@@ -1,5 +1,5 @@
 trial-0.9615-1: the routed base timed at 0.9615 ns
-===================================================
+==================================================
 
 Before freeze the routed base of each level is timed at the ECO revision's
 period, 0.9615 ns (1.04 GHz), to count the endpoints that the ECO rounds must

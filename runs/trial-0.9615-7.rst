@@ -1,5 +1,5 @@
 trial-0.9615-7: trial timing, clock report and flat timing of run plf-eco-2
-==========================================================================
+===========================================================================
 
 The own timing checks on the files of the sign-off runs of
 plf_slice-eco-4, plf_pruner-route-2 and plf-eco-2 (base), and of

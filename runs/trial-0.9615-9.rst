@@ -1,5 +1,5 @@
 trial-0.9615-9: trial timing of the base top after its final ECO
-=================================================================
+================================================================
 
 ``make trial-timing`` on the files of the sign-off runs of
 plf_slice-eco-4, plf_pruner-route-2 and plf-eco-4, commit 10f656c. Run
