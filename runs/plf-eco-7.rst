@@ -65,10 +65,14 @@ again on the present RTL::
   PASS  levels       2 of 2 items passed, 0 s
   SIGNOFF OPEN plf-base (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The figures written to ``runs/signoff.csv`` are those of the first run
+The figures written to ``runs/signoff.csv`` are the same as the first run's
 (setup +14.6 ps, hold +3.5 ps, power 207.2 mW). The drop moved from 5.13% and
-8.07% in the first run to 5.01% and 7.89%; what changed in the analysis's
-inputs was not traced. Only the two 'tool:' rows of ``ir`` stay open.
+8.07% in the first run to 5.01% and 7.89%. This run counts each slice at
+30.86 mW and the pruner at 74.82 mW, the power of their base runs; the
+stepping's sign-off counts them at 31.71 and 76.54 mW, the power of their
+stepping runs, and reads 5.13% and 8.07%, the first run's figures. Which
+partition power the first run counted was not kept, so the cause of the
+change is not settled. Only the two 'tool:' rows of ``ir`` stay open.
 
 Own checks on these databases at the same commit:
 

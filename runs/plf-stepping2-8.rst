@@ -44,7 +44,7 @@ run again on the present RTL (record of run plf_slice-stepping2-5)::
   PASS  levels       2 of 2 items passed, 0 s
   SIGNOFF OPEN plf-stepping2 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
-The figures written to ``runs/signoff.csv`` are those of the first run
+The figures written to ``runs/signoff.csv`` are the same as the first run's
 (setup +6.3 ps, hold +3.5 ps, power 212.6 mW, 0.014% of cells changed).
 Only the two 'tool:' rows of ``ir`` stay open.
 
